@@ -1,0 +1,57 @@
+# ==============================================================================
+# Makefile    Build, test and sign-off targets of the block
+# ==============================================================================
+
+SHELL   := /bin/bash
+DESIGN  := waggan_rake
+CONFIG  := signoff/$(DESIGN).toml
+THREADS ?= 8
+
+.PHONY: all model cases bench mutants xcheck early signoff ci clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Reference model and scenario data
+# ------------------------------------------------------------------------------
+
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# ------------------------------------------------------------------------------
+# Testbench and function checks
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+xcheck: build/$(DESIGN)/1_synth.v
+	bash scripts/xcheck.sh build/$(DESIGN)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: build/$(DESIGN)/4_place.odb
+	signoff run $(CONFIG) --early build/$(DESIGN)/4_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff:
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/$(DESIGN) build/signoff

@@ -1,0 +1,532 @@
+.. ==============================================================================
+.. spec.rst    Waggan-RAKE slice specification
+.. ==============================================================================
+
+==========================================
+Waggan-RAKE uplink rake receiver slice
+==========================================
+
+1 Design
+========
+
+Waggan-RAKE is one slice of a macro base-station uplink baseband SoC, one slice
+per sector-carrier. It serves 128 users with up to 16 fingers each (8 paths on
+each of 2 receive antennas). Received chips of both antennas are written into
+four stream banks, and every 256-chip batch the finger lanes descramble,
+despread, weight and combine all active fingers. Combined soft symbols leave on
+a 64-bit AXI4-Stream. A 512-bit read bus of the uplink decoder passes through
+the block in exactly two register stages. Configuration and status are reached
+over a 32-bit AHB-Lite subordinate on the fabric clock.
+
+The block is implemented flat as one level, `waggan_rake`, in ASAP7. Its GDS,
+LEF abstract, Liberty, netlist, SPEF and SDC are the hand-off views. The
+metal-only B0 revision is a second sign-off configuration of the same level,
+`waggan_rake_b0` (section 14).
+
+The units are listed in the following table. LANES (2 to 4) is the one sizing
+parameter of the top module and is 3.
+
+=================  ====================  ==============================================================
+Unit               Module                Function
+=================  ====================  ==============================================================
+Ingress            `rake_ingress`        AXI4-Stream sink, write staging, slot tag buffer, bank run
+                                         lengths, word counter, batch tick
+Stream banks       `rake_sram_256x128`   four banks, one antenna and phase pair each, 1,024-chip window
+Bank arbiter       `rake_bank_arbiter`   read address generators, stale-read flags, grant (`rake_bank_grant`)
+Read network       `rake_bank_read`      per-lane 4:1 bank mux and read register
+Finger lane        `rake_lane`           align, descramble, despread, weight, track, combine
+Combining memory   `rake_rf_64x64`       two-port, one in each lane
+Scheduler          `rake_scheduler`      batch start, user dispatch, table ports, table clear
+Finger table       `rake_sram_256x128`   four macros, 2,048 records of 64 bits
+User table         `rake_sram_128x64`    128 records of 64 bits
+Symbol output      `rake_sym_out`        lane drain, AXI4-Stream source
+Through-bus        `rake_thru_pipe`      two register stages of 545 bits, no reset
+Host interface     `rake_ahb`,           AHB-Lite subordinate, clock-domain crossing, registers
+                   `rake_cdc`,
+                   `rake_regs`
+=================  ====================  ==============================================================
+
+2 Clocks, resets and modes
+==========================
+
+Two clocks enter the block and every register is on one of them.
+
+============  ==========  ===============================  ===================================================
+Clock         Period      Relation                         Domain
+============  ==========  ===============================  ===================================================
+`core_clk`    868 ps      1.152 GHz, 300 cycles a chip     everything except the AHB front end
+`fabric_clk`  2.5 ns      asynchronous to `core_clk`       AHB-Lite protocol, front half of the crossing, `irq`
+============  ==========  ===============================  ===================================================
+
+Each domain has an active-low reset port (`core_rst_n`, `fabric_rst_n`). The
+port is asynchronous and is taken through a two-flop synchronizer, so a domain
+enters reset on the second rising edge of its clock after the port falls and
+leaves it on the second rising edge after the port rises. Every register has a
+synchronous reset, because ASAP7 scan flops have no asynchronous one. The clock
+must run during reset, and a reset must be held for at least 16 cycles of its
+clock.
+
+The outcome of a reset of one domain alone is listed in the interface
+description (Reset behaviour). In short, a core reset clears the tables, marks
+every bank stale and makes the AHB side answer ERROR until it ends. A fabric
+reset leaves the core domain running, and an access that the core side has
+already started completes there.
+
+Two sign-off modes exist. In `func`, `scan_en` is held low. In `shift`,
+`scan_en` is high and both clocks run at 10 ns. Every clock gate is an
+`ICGx1_ASAP7_75t_R` whose SE pin is driven by `scan_en`, so every gated register
+shifts.
+
+3 Ingress and stream banks
+==========================
+
+3.1 Sample format
+-----------------
+
+Ingress accepts one chip per AXI4-Stream beat. A chip carries four samples
+(4x oversampling) of each antenna, each sample an 8-bit two's complement I and
+Q. Sample s (0 to 3) of antenna a (0 or 1) lies in `smp_tdata` as follows.
+
+=========  ====================================
+Field      Bits of `smp_tdata`
+=========  ====================================
+I          [64a + 16s + 7 : 64a + 16s]
+Q          [64a + 16s + 15 : 64a + 16s + 8]
+=========  ====================================
+
+Accepted chips are counted from 0 after each core reset. The absolute sample
+index of sample s of chip c is S = 4c + s.
+
+3.2 Bank words
+--------------
+
+Bank b = 2a + q holds antenna a and phase pair q, where pair 0 holds samples 0
+and 2 of every chip and pair 1 holds samples 1 and 3. A bank word holds four
+chips. Sample S of antenna a is therefore found as follows.
+
+=================  ==================================
+Item               Value
+=================  ==================================
+Bank               2a + (S mod 2)
+Word index W       floor(S / 16)
+Chip in word       floor(S / 4) mod 4
+Slot in chip       floor(S / 2) mod 2
+Bits of the word   [32 * chip + 16 * slot + 15 : 32 * chip + 16 * slot], Q in the upper byte
+Bank address       W mod 256
+=================  ==================================
+
+Word indices are counted modulo 4,096 (12 bits). The 256 words of a bank hold
+a window of 1,024 chips.
+
+3.3 Writes, tags and bank validity
+----------------------------------
+
+Word slot N (chips 4N to 4N + 3) completes with the beat of chip 4N + 3. Its
+bank write takes place within three `core_clk` cycles of that beat, in one
+cycle for all four banks. A bank write always wins the bank over lane reads.
+
+The slot tag buffer holds one bit per bank. A bank whose tag is clear is not
+written. A tag is set by a host write that stores an active finger record on
+that bank, and by a tracking step that is held back because its new bank is
+not valid (section 5.7). A tag is cleared only by software.
+
+Each bank keeps a run length, the number of consecutive word slots in which it
+was written, saturating at 511. A slot with the tag clear sets it to 0. A core
+reset sets every run length to 0, so every bank is stale.
+
+3.4 Batches and the tick
+------------------------
+
+Batch k covers user chips 256k to 256k + 255, counted in each user's own chip
+count. A user's timing offset is folded into its finger delays, so a user's
+frame of 38,400 chips (150 batches) always starts at a batch boundary.
+
+The tick of batch k is the bank write of word slot 64k + 191, the word that
+holds chip 256k + 767, which is the last sample that any finger of batch k can
+need. Ticks occur at word slots 191, 255, 319 and so on after reset, for
+batches 0, 1, 2 and so on. The word base of batch k is 64k modulo 4,096, which
+is the tick's slot index minus 191.
+
+At its tick, batch k takes a validity snapshot of the banks. Bank b is valid
+for batch k when its run length at the tick is at least 193, that is, the bank
+was written without a gap since word 64k - 1. A later gap on that bank clears
+its validity for the rest of the batch. Batch 0 after a reset therefore finds
+every bank stale.
+
+3.5 Starting batches
+--------------------
+
+A batch starts at its tick when the run bit is set, `init_done` is set and no
+batch is running. A tick that arrives while a batch runs is queued with its
+word base and snapshot, and the queued batch starts when the running one ends.
+A tick that arrives while one is already queued is dropped and sets the status
+bit TICK_LOST. A tick that arrives while the run bit is clear is ignored.
+
+A batch ends when every active user has been processed and every packet of the
+batch has left on `sym_*`. Its end sets the status bit BATCH_DONE.
+
+4 Finger streams
+================
+
+4.1 Samples of a finger
+-----------------------
+
+A finger record holds an antenna a and a delay d in samples (11 bits, 0 to
+2,047). Its on-time sample of user chip j (0 to 255) in batch k is absolute
+sample 1,024k + 4j + d of antenna a. The early sample is two samples before,
+the late sample two samples after. All three lie in bank 2a + (d mod 2).
+
+The finger reads 65 consecutive words from that bank, starting with word
+64k + floor((d - 2) / 16), the word that holds the early sample of user chip
+0. Because 1,025 samples span exactly 65 words for any phase, the count never
+changes. Word 64k - 1, the oldest one any finger of batch k reads, is
+overwritten by the 64th slot after the tick, so a batch must finish reading
+within 76,800 cycles of its tick at the real chip rate.
+
+4.2 Stale reads
+---------------
+
+For every word read, the arbiter compares the word's index W with the index
+N of the newest word slot whose write cycle has passed. The read is stale when
+(N - W) mod 4,096 is at least 256. A user-batch in which any read of any of its
+fingers was stale is marked by bit 15 of `sym_tuser`.
+
+4.3 Skipped fingers
+-------------------
+
+A finger whose record is active runs in batch k only if its bank is valid for
+batch k when the lane picks it (section 7.3). Otherwise it is skipped: it
+contributes no symbols and its record is not written back.
+
+5 Finger processing
+===================
+
+5.1 Long scrambling code
+------------------------
+
+Each user has the uplink long scrambling code of 3GPP TS 25.213, Spreading and
+modulation (FDD), section 4.3.2.2. The code is generated from two 25-bit
+states. At chip i of the frame, bit m of state X is x(i + m) and bit m of state
+Y is y(i + m), for m = 0 to 24. At the start of a frame, X[23:0] is the
+scrambling code number n, X[24] is 1 and Y is all ones. One chip advances the
+states as follows.
+
+==========  ======================================================
+Bit         Next value
+==========  ======================================================
+X[m]        X[m + 1], for m = 0 to 23
+X[24]       X[0] xor X[3]
+Y[m]        Y[m + 1], for m = 0 to 23
+Y[24]       Y[0] xor Y[1] xor Y[2] xor Y[3]
+==========  ======================================================
+
+The two real sequences are taken from the state at chip i.
+
+==========  ==============================================================================
+Sequence    Value
+==========  ==============================================================================
+c1(i)       +1 when X[0] xor Y[0] is 0, else -1
+c2(i)       +1 when X[4] xor X[7] xor X[18] xor Y[4] xor Y[6] xor Y[17] is 0, else -1
+==========  ==============================================================================
+
+The tap form of c2 is the 3GPP sequence c1 shifted by 16,777,232 chips. The
+complex code of chip i is C(i) = c1(i) (1 + j (-1)^i c2(2 floor(i / 2))). The
+chip index i of user chip j in a batch is 256 p + j, where p is the user's
+batch position in the frame, so (-1)^i equals (-1)^j.
+
+5.2 Descrambling
+----------------
+
+Each received sample r = (rI, rQ) of user chip j (on-time, early and late
+alike) is multiplied by the conjugate of C(j). With a = c1(j) and
+b = c1(j) (-1)^j c2(2 floor(j / 2)), the descrambled sample is
+
+    DI = a rI + b rQ,    DQ = a rQ - b rI,
+
+each a 9-bit signed value.
+
+5.3 Despreading
+---------------
+
+The DPCCH uses OVSF code C(256, 0), all ones, on every sample kind. For each of
+the early, on-time and late samples the lane forms one complex sum over the
+256 chips of the batch, AE, AP and AL, each component a 17-bit signed value.
+
+The DPDCH uses OVSF code C(SF, SF/4) (TS 25.213 section 4.3.1.2), whose chip j
+is +1 when j mod 4 is 0 or 1 and -1 otherwise, for every SF from 4 to 256. DPDCH
+symbol m (0 to 256/SF - 1) of the on-time samples is
+
+    S(m) = sum over j from m SF to (m + 1) SF - 1 of Cd(j) D(j),
+
+a complex value of at most 17 bits a component.
+
+5.4 Weighting
+-------------
+
+With the finger's channel weight W = (WI, WQ), 16-bit signed values, the soft
+symbol of the finger is
+
+    y(m) = sat12( floor( (SI(m) WI + SQ(m) WQ) / 2^(16 + f) ) ),
+
+where f = log2(SF) - 2 (0 for SF 4 to 6 for SF 256) and sat12 limits to
+-2,048 to 2,047. The weight used in batch k is the one written back in batch
+k - 1.
+
+5.5 Combining
+-------------
+
+The combined symbol of a user is the plain 16-bit sum of y(m) over the fingers
+that ran. Because each term is limited to 12 bits and a user has at most 16
+fingers, the sum never overflows, and the result does not depend on the order
+in which fingers run. When no finger of an active user runs, the user's packet
+still leaves, with all symbols zero.
+
+5.6 Channel weight update
+-------------------------
+
+The weight is updated only in pilot batches. With p the user's batch position
+and P the pilot count (user record field, 3 to 10), batch position p carries a
+pilot when (p mod 10) is less than P. The pilot's sign s is +1 when bit
+(p mod 10) of the PILOT register is 0, else -1. The same pattern is used in
+every slot, which simplifies the per-slot frame synchronisation words of
+3GPP TS 25.211, Physical channels and mapping of transport channels onto
+physical channels (FDD), section 5.2.1.
+
+The estimate removes the DPCCH's quadrature branch and the pilot sign:
+
+    EI = sat16( floor( s APQ / 2 ) ),    EQ = sat16( floor( -s API / 2 ) ),
+
+and the new weight is W + floor((E - W) / 4) for each component. In other
+batches the weight is unchanged.
+
+5.7 Timing error and tracking
+-----------------------------
+
+Every batch in which the finger runs, the lane forms the early-late power
+difference
+
+    e = floor(AE / 4),  l = floor(AL / 4)   (each component)
+    err = floor( (eI^2 + eQ^2 - lI^2 - lQ^2) / 4096 ),
+
+and the new tracking accumulator acc' = sat19(acc + err), limited to -262,144
+to 262,143. With T the TRACKING threshold register (0 turns tracking off):
+
+- if T is not 0 and acc' >= T, the wanted delay is d - 1 (the early side is
+  stronger);
+- if T is not 0 and acc' <= -T, the wanted delay is d + 1;
+- otherwise the delay is kept and acc' is written back.
+
+A wanted delay outside 0 to 2,047 is not applied, and the accumulator is set to
+0. A wanted delay whose bank 2a + (d' mod 2) is valid for the current batch is
+applied, and the accumulator is set to 0. Otherwise the step is held back:
+that bank's tag is set, the delay is kept and acc' is written back, so the step
+is tried again in the next batch and is applied once the new bank is valid.
+
+5.8 Write-back
+--------------
+
+Each finger that ran writes back its record (delay, weight and accumulator
+changed, active and antenna unchanged). At the end of each user the lane
+writes back the user record with the batch position advanced: p + 1 for p
+below 149, and 0 for p of 149 or more. The code states are advanced by 256
+chips, except at p of 149 or more, where Y is set to all ones and X to the
+state 38,144 chips earlier, which is the frame-start state. A fixed 25 x 25
+matrix over GF(2) gives each advanced state.
+
+6 Records
+=========
+
+6.1 User record
+---------------
+
+========  ======  ==============================================================
+Bits      Field   Meaning
+========  ======  ==============================================================
+[2:0]     SF      0 inactive; 1 to 7 give SF = 2^(SF + 1), that is 4 to 256
+[10:3]    POS     batch position in the frame, 0 to 149
+[13:11]   PILOT   pilot count minus 3 (3 to 10 pilots a slot)
+[38:14]   X       x state at the batch start
+[63:39]   Y       y state at the batch start
+========  ======  ==============================================================
+
+User u is held at user-table word u.
+
+6.2 Finger record
+-----------------
+
+========  ======  ==============================================================
+Bits      Field   Meaning
+========  ======  ==============================================================
+[0]       ACT     finger active
+[1]       ANT     antenna
+[12:2]    DELAY   delay in samples, 0 to 2,047
+[28:13]   WI      channel weight, in-phase, signed
+[44:29]   WQ      channel weight, quadrature, signed
+[63:45]   ACC     tracking accumulator, signed
+========  ======  ==============================================================
+
+Record 16u + k (user u, finger k) is held in finger-table macro k mod 4, at word
+2u + floor(k / 8), in half floor(k / 4) mod 2 (half 0 in bits [63:0]), so a
+user's records are spread over all four macros.
+
+6.3 Table clear
+---------------
+
+After every core reset, hardware writes zero to every word of both tables (256
+cycles, the four finger macros in parallel) and then sets `init_done`. A zero
+user record is inactive and a zero finger record is inactive. The combining
+memories are not cleared, because each of their words is written before it is
+read in every batch.
+
+7 Scheduling and arbitration
+============================
+
+7.1 Dispatch
+------------
+
+A running batch hands the active users to the lanes in index order. Each user
+goes to a free lane, the lowest-numbered one when several are free. A lane is
+free when it has no user and its combining ring has a free slot. A user whose
+SF field is 0 is passed over.
+
+7.2 Lane sequence
+-----------------
+
+For each user the lane reads the 16 finger records to learn which are active
+and which bank each uses, then runs the active fingers one at a time. For each
+finger it reads the record again, streams 65 words, adds the finger's symbols
+into its combining memory and, in the finger's tail, updates and writes back
+the record. After the last finger it writes back the user record and hands the
+completed packet to the symbol output.
+
+7.3 Finger pick
+---------------
+
+Among its remaining active fingers whose bank is valid for the batch, the lane
+picks the lowest-indexed one whose bank no other lane is streaming, and
+otherwise the lowest-indexed one. Active fingers whose bank is not valid are
+skipped.
+
+7.4 Bank grant
+--------------
+
+Each bank is granted once a cycle. A bank write always wins, then lanes in
+fixed priority, lane 0 first. A lane's read address generator sits in the
+arbiter, next to the banks: the lane sends a start (bank and first word), and
+the generator requests the 65 words in order, advancing on each grant. Read
+data returns to the lane two cycles after its grant through the lane's bank mux
+and read register. A lane that loses a grant retries the same word in the next
+cycle.
+
+7.5 Table ports
+---------------
+
+Each table macro serves one access a cycle. Requests that meet on one macro in
+one cycle are served in this order: the table clear, a lane's record write,
+lane record reads (lane 0 first), then the host. A record write is a
+read-modify-write of the 128-bit word and holds the macro for its two cycles,
+so no other access to that macro falls between its read and its write.
+
+A lane holds a user record from its dispatch to its write-back, and a finger
+record from the read at the finger's start to its write-back. A host write to a
+record that a lane holds wins: the host's value is stored and the lane's later
+write-back of that record is dropped. A host write to the other half of a
+shared finger word is kept, because the lane's write-back reads the word again.
+
+7.6 Throughput
+--------------
+
+A finger takes 65 read cycles and a tail of a few cycles, about 70 cycles with
+its record read. At LANES = 3 the busiest lane has 43 users and 688 fingers, so
+a full batch of 2,048 fingers takes about 48,000 cycles against the batch period
+of 76,800. With every finger on one bank a batch needs 133,120 bank cycles and
+cannot keep up: it runs late, the next tick is queued, and the reads of
+overwritten words are flagged. No lane or port deadlocks in that case.
+
+8 Symbol output
+===============
+
+Each active user produces one packet per batch on `sym_*`, with `sym_tlast` on
+its last word. A packet has 256/SF symbols, four 16-bit symbols a word, symbol
+m in bits [16 (m mod 4) + 15 : 16 (m mod 4)] of word floor(m / 4). At SF 128
+and 256 the packet is one word and its unused symbol places are zero. The
+packet sizes are 16, 8, 4, 2, 1, 1 and 1 words for SF 4 to 256.
+
+`sym_tuser` is the same on every word of a packet.
+
+==========  ==============================================================
+Bits        Meaning
+==========  ==============================================================
+[7:0]       batch position p of the user in this batch (before the advance)
+[14:8]      user index
+[15]        stale: some read of this user-batch was of an overwritten word
+==========  ==============================================================
+
+Each lane's packets leave in the order in which the lane finished its users.
+The symbol output serves lanes with a finished packet in round-robin order, so
+the order of packets from different lanes is free, and the decoder identifies a
+packet by its `sym_tuser`. A packet, once started, is sent to its end.
+`sym_tvalid`, `sym_tdata`, `sym_tlast` and `sym_tuser` hold while `sym_tready`
+is low. Back-pressure stalls a lane only when its three-slot combining ring is
+full.
+
+9 Through-bus
+=============
+
+`thru_out_valid` equals `thru_in_valid` of exactly two `core_clk` cycles
+earlier. Each valid beat's `thru_in_data` and `thru_in_side` leave with it on
+`thru_out_data` and `thru_out_side`. While valid is low the data and sideband
+outputs hold the last valid beat's values. The stages have no reset, so no beat
+is lost to a core reset, and a beat crosses in two cycles whatever
+`core_rst_n` does. Stage A sits beside the west edge and stage B beside the
+east edge, both on `core_clk` and in scan. The data and sideband registers load
+only on a valid beat, through a clock gate on each 64-bit slice (the 32-bit
+sideband has its own gate). The valid registers are not gated.
+
+10 Memories
+===========
+
+Twelve macros are used, all kit abstracts with typical-only timing, each behind
+a wrapper. Their figures in timing and power are therefore estimates.
+
+=================  =====  ======================  ===============  ===========================
+Use                Count  Macro                   Size (um)        Ports
+=================  =====  ======================  ===============  ===========================
+Stream bank        4      `fakeram_256x128`       16.72 x 84.0     1RW, 218 ps access
+Finger table       4      `fakeram_256x128`       16.72 x 84.0     1RW
+User table         1      `fakeram7_128x64`       16.72 x 21.6     1RW
+Combining memory   LANES  `fakeregfile_64x64`     8.36 x 28.0      1R 1W, write mask unused
+=================  =====  ======================  ===============  ===========================
+
+A read returns data in the cycle after the access. Read data is used only in
+that cycle. A read and a write of one combining-memory word in the same cycle
+do not occur.
+
+11 Floorplan
+============
+
+See the floorplan section of the implementation notes.
+
+12 Test and spare cells
+=======================
+
+The flow replaces every flop by `SDFHx1_ASAP7_75t_R` and stitches 16 chains by
+location. Chain 15 holds the `fabric_clk` domain, chains 0 to 14 the `core_clk`
+domain, and no chain ends on a synchronizer's first stage. Spare groups of
+gates and a scan flop are placed after global placement on a grid, with at
+least 2% of the cell area and every standard cell within 25 um of a group.
+
+13 B0 changes
+=============
+
+Two changes are held for the B0 revision, a metal-only respin using spare cells
+only.
+
+- Bank grant moves from fixed lane priority to round-robin among lanes, with
+  writes still first. A0 keeps the grant of all four banks in one small module
+  (`rake_bank_grant`) in the centre gap, with its lane requests as single nets.
+- A sticky WINDOW_OVERRUN bit, STATUS bit 2, is set when a batch reads an
+  overwritten stream word (the OR of the per-lane stale-read flags that A0
+  already forms) and is cleared by writing 1.
+
+A0 ships without them, and both revisions are delivered.
