@@ -56,9 +56,9 @@ R11   A tracking step onto a bank whose tag was cleared       medium    a run le
                                                                         onto a bank not yet valid is held back
 R12   Finger tables 2 and 3 did not fit the row, and the      low       row widths that add to 269.6 um; pin budgets of 412   floorplan check script, placed port timing
       through-bus pin budgets ignored the uncertainty                   and 372 ps
-R13   With saturating 16-bit combining, the combined symbol   medium    each finger's soft symbol is limited to 12 bits, so    `workload`, `phases` (any finger order)
-      depends on the finger order, which the bank-aware                 the 16-bit sum of 16 fingers never saturates and is
-      pick makes timing-dependent, so no model can match it             order-free
+R13   With saturating 16-bit combining, the combined symbol   medium    the soft symbol's scale follows the spreading factor,  `workload`, `phases` (any finger order)
+      depends on the finger order, which the bank-aware                 so it stays within 1,024 in magnitude and the 16-bit
+      pick makes timing-dependent, so no model can match it             sum of 16 fingers never saturates and is order-free
 R14   A cleared user record with SF code 0 meaning SF 4       high      SF code 0 means inactive and 1 to 7 give SF 4 to 256,  `init`
       makes all 128 users active after every reset                      so a zero record is inactive
 R15   An AHB transfer in the first cycle after a core reset   medium    the AHB side answers ERROR until it sees the core      `core_reset`

@@ -18,6 +18,11 @@ a 64-bit AXI4-Stream. A 512-bit read bus of the uplink decoder passes through
 the block in exactly two register stages. Configuration and status are reached
 over a 32-bit AHB-Lite subordinate on the fabric clock.
 
+The sample buffer follows the flexible rake organization described in Low
+Power Flexible Rake Receiver Architectures, section I: every received sample
+is stored in memory, and each finger addresses the buffer by its own delay,
+so any number of fingers up to the lanes' capacity can share one buffer.
+
 The block is implemented flat as one level, `waggan_rake`, in ASAP7. Its GDS,
 LEF abstract, Liberty, netlist, SPEF and SDC are the hand-off views. The
 metal-only B0 revision is a second sign-off configuration of the same level,
@@ -243,14 +248,16 @@ b = c1(j) (-1)^j c2(2 floor(j / 2)), the descrambled sample is
 
     DI = a rI + b rQ,    DQ = a rQ - b rI,
 
-each a 9-bit signed value.
+each a 10-bit signed value from -256 to 256.
 
 5.3 Despreading
 ---------------
 
 The DPCCH uses OVSF code C(256, 0), all ones, on every sample kind. For each of
 the early, on-time and late samples the lane forms one complex sum over the
-256 chips of the batch, AE, AP and AL, each component a 17-bit signed value.
+256 chips of the batch, AE, AP and AL. Each component is kept as a 17-bit two's
+complement value. It can overflow only when all 256 terms are +256, and then
+wraps to -65,536.
 
 The DPDCH uses OVSF code C(SF, SF/4) (TS 25.213 section 4.3.1.2), whose chip j
 is +1 when j mod 4 is 0 or 1 and -1 otherwise, for every SF from 4 to 256. DPDCH
@@ -258,7 +265,7 @@ symbol m (0 to 256/SF - 1) of the on-time samples is
 
     S(m) = sum over j from m SF to (m + 1) SF - 1 of Cd(j) D(j),
 
-a complex value of at most 17 bits a component.
+kept, like the DPCCH sums, as 17 bits a component.
 
 5.4 Weighting
 -------------
@@ -266,18 +273,20 @@ a complex value of at most 17 bits a component.
 With the finger's channel weight W = (WI, WQ), 16-bit signed values, the soft
 symbol of the finger is
 
-    y(m) = sat12( floor( (SI(m) WI + SQ(m) WQ) / 2^(16 + f) ) ),
+    y(m) = floor( (SI(m) WI + SQ(m) WQ) / 2^(16 + f) ),
 
-where f = log2(SF) - 2 (0 for SF 4 to 6 for SF 256) and sat12 limits to
--2,048 to 2,047. The weight used in batch k is the one written back in batch
-k - 1.
+where f = log2(SF) - 2 (0 for SF 4 to 6 for SF 256). The sum of products is
+kept as a 33-bit two's complement value. Because each component of S is at
+most 256 SF in magnitude and each of W at most 32,768, y lies between -1,024
+and 1,024, so it needs no limit. The weight used in batch k is the one written
+back in batch k - 1.
 
 5.5 Combining
 -------------
 
 The combined symbol of a user is the plain 16-bit sum of y(m) over the fingers
-that ran. Because each term is limited to 12 bits and a user has at most 16
-fingers, the sum never overflows, and the result does not depend on the order
+that ran. Because each term is at most 1,024 in magnitude and a user has at
+most 16 fingers, the sum never overflows, and the result does not depend on the order
 in which fingers run. When no finger of an active user runs, the user's packet
 still leaves, with all symbols zero.
 

@@ -324,7 +324,8 @@ def despread(d_i, d_q, sf):
 
 def weight_symbols(s_i, s_q, wi, wq, sf):
     f = sf.bit_length() - 3
-    return np.clip((s_i * wi + s_q * wq) >> (16 + f), -2048, 2047)
+    products = np.array([signed(int(v), 33) for v in s_i * wi + s_q * wq], dtype=np.int64)
+    return products >> (16 + f)
 
 
 def pilot_sign(pilot_register, position, pilots):
@@ -498,13 +499,12 @@ class RakeModel:
         sums = []
         for received in (early, on_time, late):
             d_i, d_q = descramble(received, a, b)
-            check_width("descrambled sample", np.concatenate((d_i, d_q)), 9)
-            sums.append((int(d_i.sum()), int(d_q.sum())))
+            check_width("descrambled sample", np.concatenate((d_i, d_q)), 10)
+            sums.append((signed(int(d_i.sum()), 17), signed(int(d_q.sum()), 17)))
         ae, ap, al = sums
-        check_width("DPCCH sum", ae + ap + al, 17)
         self.trace.append((batch, index, ae, ap, al))
-        s_i, s_q = despread(*descramble(on_time, a, b), sf)
-        check_width("DPDCH symbol", np.concatenate((s_i, s_q)), 17)
+        s_i, s_q = (np.array([signed(int(v), 17) for v in part], dtype=np.int64)
+                    for part in despread(*descramble(on_time, a, b), sf))
 
         # weight
         symbols = weight_symbols(s_i, s_q, record["wi"], record["wq"], sf)

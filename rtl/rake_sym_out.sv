@@ -173,14 +173,28 @@ module rake_sym_out #(
   always_ff @(posedge clk) begin
     if (head_from_tail) begin
       head_data <= tail_data;
-      head_last <= tail_last;
     end else if (head_from_input) begin
       head_data <= incoming;
-      head_last <= in_flight_last;
     end
     if (tail_from_input) begin
       tail_data <= incoming;
-      tail_last <= in_flight_last;
+    end
+  end
+
+  // sym_tlast is a control output, so its flops are reset like the valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_last <= 1'b0;
+      tail_last <= 1'b0;
+    end else begin
+      if (head_from_tail) begin
+        head_last <= tail_last;
+      end else if (head_from_input) begin
+        head_last <= in_flight_last;
+      end
+      if (tail_from_input) begin
+        tail_last <= in_flight_last;
+      end
     end
   end
 
