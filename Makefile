@@ -7,7 +7,7 @@ DESIGN  := waggan_rake
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all model cases bench mutants xcheck early signoff ci clean
+.PHONY: all model cases bench mutants xcheck early signoff check ci clean
 
 all: place
 
@@ -55,3 +55,6 @@ ci:
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff
+
+check:
+	THREADS=$(THREADS) bash scripts/check.sh

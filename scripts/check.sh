@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# check.sh    Landing checks, in order, with a pass count
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Model and scenario data
+step model python3 -m pytest -q model
+step cases bash -c 'rm -rf build/cases && python3 model/gen_cases.py --out build/cases && diff -r -q build/cases tests/cases --exclude=README.rst'
+
+# Function
+step lock signoff lock
+step bench signoff run signoff/waggan_rake.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Flow through global placement, then its own checks
+step place make place THREADS="$threads"
+step early signoff run signoff/waggan_rake.toml --early build/waggan_rake/4_place.odb --out build/signoff/early
+step floorplan make check-floorplan
+step xcheck bash scripts/xcheck.sh build/waggan_rake/1_synth.v
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
