@@ -113,24 +113,40 @@ module rake_lane
   logic [3:0]       scan_responses;
   logic [15:0]      candidate;
   logic [15:0]      preferred;
-  logic [15:0]      choice;
+  logic [15:0]      pick_one_hot;
   logic [3:0]       pick_lowest;
+  logic             candidate_any;
   logic             pick_now;
   logic [3:0]       pick_index;
   logic             pick_found;
   logic [3:0]       finger_index;
 
+  // OR of the bits at and below each position, in four doubling steps
+  function automatic logic [15:0] prefix_or(input logic [15:0] value);
+    logic [15:0] spread;
+    spread = value;
+    for (int step = 1; step < 16; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    prefix_or = spread;
+  endfunction
+
+  // Lowest preferred finger, else lowest candidate
   always_comb begin
+    logic [15:0] candidate_prefix;
+    logic [15:0] preferred_prefix;
     for (int k = 0; k < 16; k++) begin
       candidate[k] = remaining[k] & bank_valid[finger_bank[k]];
       preferred[k] = candidate[k] & ~other_banks_busy[finger_bank[k]];
     end
-    choice = (preferred != 16'd0) ? preferred : candidate;
+    candidate_prefix = prefix_or(candidate);
+    preferred_prefix = prefix_or(preferred);
+    candidate_any = candidate_prefix[15];
+    pick_one_hot = preferred_prefix[15] ? preferred & ~(preferred_prefix << 1)
+                                        : candidate & ~(candidate_prefix << 1);
     pick_lowest = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (choice[k]) begin
-        pick_lowest = 4'(k);
-      end
+    for (int k = 1; k < 16; k++) begin
+      pick_lowest = pick_lowest | ({4{pick_one_hot[k]}} & 4'(k));
     end
   end
 
@@ -142,11 +158,14 @@ module rake_lane
   logic [10:0]        finger_delay;
   logic signed [15:0] finger_weight_i;
   logic signed [15:0] finger_weight_q;
+  logic signed [15:0] finger_weight [2];
   logic signed [18:0] finger_accumulator;
-  logic [2:0]         finger_offset;
+  logic [7:0]         finger_offset;
   logic signed [7:0]  first_word_offset;
   logic               write_mode;
 
+  assign finger_weight[0] = finger_weight_i;
+  assign finger_weight[1] = finger_weight_q;
   assign first_word_offset = 8'(($signed({1'b0, rec_rdata[12:2]}) - 12'sd2) >>> 4);
 
   // ============================================================================
@@ -165,116 +184,190 @@ module rake_lane
   logic signed [16:0] late_q;
 
   rake_lane_despreader u_despreader (
-    .clk          (clk),
-    .rst          (rst),
-    .start        (stream_start),
-    .offset       (finger_offset),
-    .spreading    (user_spreading),
-    .code_x       (user_x),
-    .code_y       (user_y),
-    .word_valid   (word_valid),
-    .word_data    (word_data),
-    .word_last    (word_last),
-    .symbol_valid (symbol_valid),
-    .symbol_last  (symbol_last),
-    .symbol_i     (symbol_i),
-    .symbol_q     (symbol_q),
-    .sums_final   (sums_final),
-    .early_i      (early_i),
-    .early_q      (early_q),
-    .prompt_i     (prompt_i),
-    .prompt_q     (prompt_q),
-    .late_i       (late_i),
-    .late_q       (late_q)
+    .clk           (clk),
+    .rst           (rst),
+    .start         (stream_start),
+    .offset_select (finger_offset),
+    .spreading     (user_spreading),
+    .code_x        (user_x),
+    .code_y        (user_y),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .symbol_valid  (symbol_valid),
+    .symbol_last   (symbol_last),
+    .symbol_i      (symbol_i),
+    .symbol_q      (symbol_q),
+    .sums_final    (sums_final),
+    .early_i       (early_i),
+    .early_q       (early_q),
+    .prompt_i      (prompt_i),
+    .prompt_q      (prompt_q),
+    .late_i        (late_i),
+    .late_q        (late_q)
   );
 
   // ============================================================================
   // Shared multipliers: symbol weighting and the tail's power difference
   // ============================================================================
   logic               tail_symbol;
-  logic               tail_weight;
+  logic               tail_reduce;
+  logic               tail_resolve;
   logic               tail_decide;
+  logic signed [16:0] symbol [2];
   logic signed [14:0] early_scaled [2];
   logic signed [14:0] late_scaled [2];
   logic               weigh_issue;
-  logic [2:0]         weigh_stage;
+  logic [3:0]         weigh_stage;
   logic signed [16:0] operand_a [2];
-  logic signed [15:0] operand_b [2];
+  logic [7:0]         digit_one [2];
+  logic [7:0]         digit_two [2];
+  logic [7:0]         digit_negative [2];
   logic [32:0]        partial_sum [2];
   logic [32:0]        partial_carry [2];
-  logic [32:0]        product_sum_next;
-  logic [32:0]        product_carry_next;
-  logic signed [32:0] product_sum;
+  logic [32:0]        tracking_row;
+  logic [32:0]        reduced_sum;
+  logic [32:0]        reduced_carry;
+  logic               first_carry_next;
+  logic [32:10]       product_sum;
+  logic [32:10]       product_carry;
+  logic               first_carry;
+  logic [12:0]        middle_total;
+  logic [23:12]       middle_bits;
+  logic               middle_carry;
+  logic [32:24]       high_sum;
+  logic [32:24]       high_carry;
+  logic [8:0]         high_total;
+  logic signed [20:0] product_top;
 
   // The finger's last symbol waits a cycle so the power difference goes
   // first, as (e - l)(e + l) for each component.
   assign weigh_issue = (symbol_valid & ~symbol_last) | tail_symbol;
 
+  assign symbol[0] = symbol_i;
+  assign symbol[1] = symbol_q;
   assign early_scaled[0] = 15'(early_i >>> 2);
   assign early_scaled[1] = 15'(early_q >>> 2);
   assign late_scaled[0] = 15'(late_i >>> 2);
   assign late_scaled[1] = 15'(late_q >>> 2);
 
+  // Radix-4 Booth digits, encoded here so the rows start from flops
+  function automatic logic [23:0] booth_encode(input logic [15:0] multiplier);
+    logic [16:0] bits;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    bits = {multiplier, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      one[i] = bits[2 * i + 1] ^ bits[2 * i];
+      two[i] = (bits[2 * i + 2] & ~bits[2 * i + 1] & ~bits[2 * i])
+             | (~bits[2 * i + 2] & bits[2 * i + 1] & bits[2 * i]);
+      negative[i] = bits[2 * i + 2];
+    end
+    booth_encode = {negative, two, one};
+  endfunction
+
+  // Digits of e + l. The upper four are encoded for both carries into bit 8
+  // and picked by the real one, so the encoding overlaps the low add.
+  function automatic logic [23:0] power_digits(input logic [14:0] early, input logic [14:0] late);
+    logic [8:0]  low;
+    logic [15:0] sum_carry_clear;
+    logic [15:0] sum_carry_set;
+    low = {1'b0, early[7:0]} + {1'b0, late[7:0]};
+    sum_carry_clear = {8'({early[14], early[14:8]} + {late[14], late[14:8]}), low[7:0]};
+    sum_carry_set = {8'(({early[14], early[14:8], 1'b1} + {late[14], late[14:8], 1'b1}) >> 1), low[7:0]};
+    power_digits = low[8] ? booth_encode(sum_carry_set) : booth_encode(sum_carry_clear);
+  endfunction
+
+  // Operands of the power difference or of the symbol weighting
   always_ff @(posedge clk) begin
-    if (sums_final) begin
-      for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 2; k++) begin
+      if (sums_final) begin
         operand_a[k] <= 17'(early_scaled[k]) - 17'(late_scaled[k]);
-        operand_b[k] <= 16'(early_scaled[k]) + 16'(late_scaled[k]);
+        {digit_negative[k], digit_two[k], digit_one[k]} <= power_digits(early_scaled[k], late_scaled[k]);
+      end else begin
+        operand_a[k] <= symbol[k];
+        {digit_negative[k], digit_two[k], digit_one[k]} <= booth_encode(finger_weight[k]);
       end
-    end else begin
-      operand_a[0] <= symbol_i;
-      operand_b[0] <= finger_weight_i;
-      operand_a[1] <= symbol_q;
-      operand_b[1] <= finger_weight_q;
     end
   end
 
   rake_multiplier u_multiplier_0 (
-    .clk           (clk),
-    .multiplicand  (operand_a[0]),
-    .multiplier    (operand_b[0]),
-    .partial_sum   (partial_sum[0]),
-    .partial_carry (partial_carry[0])
+    .clk            (clk),
+    .multiplicand   (operand_a[0]),
+    .digit_one      (digit_one[0]),
+    .digit_two      (digit_two[0]),
+    .digit_negative (digit_negative[0]),
+    .partial_sum    (partial_sum[0]),
+    .partial_carry  (partial_carry[0])
   );
 
   rake_multiplier u_multiplier_1 (
-    .clk           (clk),
-    .multiplicand  (operand_a[1]),
-    .multiplier    (operand_b[1]),
-    .partial_sum   (partial_sum[1]),
-    .partial_carry (partial_carry[1])
+    .clk            (clk),
+    .multiplicand   (operand_a[1]),
+    .digit_one      (digit_one[1]),
+    .digit_two      (digit_two[1]),
+    .digit_negative (digit_negative[1]),
+    .partial_sum    (partial_sum[1]),
+    .partial_carry  (partial_carry[1])
   );
 
-  // Four carry-save terms to two, then one carry-propagate add
-  always_comb begin
+  function automatic logic [65:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
     logic [31:0] majority;
-    logic [32:0] level_1_sum;
-    logic [32:0] level_1_carry;
-    majority = (partial_sum[0][31:0] & partial_carry[0][31:0]) | (partial_sum[0][31:0] & partial_sum[1][31:0])
-             | (partial_carry[0][31:0] & partial_sum[1][31:0]);
-    level_1_sum = partial_sum[0] ^ partial_carry[0] ^ partial_sum[1];
-    level_1_carry = {majority, 1'b0};
-    majority = (level_1_sum[31:0] & level_1_carry[31:0]) | (level_1_sum[31:0] & partial_carry[1][31:0])
-             | (level_1_carry[31:0] & partial_carry[1][31:0]);
-    product_sum_next = level_1_sum ^ level_1_carry ^ partial_carry[1];
-    product_carry_next = {majority, 1'b0};
+    majority = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+    compress = {majority, 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Both products and, for the power difference, the tracking accumulator
+  // as acc 2^12, so that bits [32:12] of the sum are acc + err.
+  always_comb begin
+    logic [65:0] level_1;
+    logic [65:0] level_2;
+    logic [65:0] level_3;
+    tracking_row = tail_reduce ? 33'(finger_accumulator) << 12 : 33'd0;
+    level_1 = compress(partial_sum[0], partial_carry[0], tracking_row);
+    level_2 = compress(level_1[32:0], level_1[65:33], partial_sum[1]);
+    level_3 = compress(level_2[32:0], level_2[65:33], partial_carry[1]);
+    reduced_sum = level_3[32:0];
+    reduced_carry = level_3[65:33];
+    first_carry_next = 1'(({1'b0, reduced_sum[9:0]} + {1'b0, reduced_carry[9:0]}) >> 10);
   end
 
+  // The carry-propagate add runs over three stages: bits [9:0] with the
+  // reduction, bits [23:10] next and bits [32:24] in the decision.
   always_ff @(posedge clk) begin
-    product_sum <= product_sum_next + product_carry_next;
+    product_sum <= reduced_sum[32:10];
+    product_carry <= reduced_carry[32:10];
+    first_carry <= first_carry_next;
   end
+
+  // Bits [24:12] of the sum, bit 24 being the middle carry out
+  assign middle_total = 13'(({1'b0, product_sum[23:10], 1'b1} + {1'b0, product_carry[23:10], first_carry}) >> 3);
+
+  always_ff @(posedge clk) begin
+    middle_bits <= middle_total[11:0];
+    middle_carry <= middle_total[12];
+    high_sum <= product_sum[32:24];
+    high_carry <= product_carry[32:24];
+  end
+
+  assign high_total = 9'(({high_sum, 1'b1} + {high_carry, middle_carry}) >> 1);
+  // Bits [32:12] of the sum
+  assign product_top = {high_total, middle_bits};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      weigh_stage <= 3'd0;
+      weigh_stage <= 4'd0;
       tail_symbol <= 1'b0;
-      tail_weight <= 1'b0;
+      tail_reduce <= 1'b0;
+      tail_resolve <= 1'b0;
       tail_decide <= 1'b0;
     end else begin
-      weigh_stage <= {weigh_stage[1:0], weigh_issue};
+      weigh_stage <= {weigh_stage[2:0], weigh_issue};
       tail_symbol <= sums_final;
-      tail_weight <= tail_symbol;
-      tail_decide <= tail_weight;
+      tail_reduce <= tail_symbol;
+      tail_resolve <= tail_reduce;
+      tail_decide <= tail_resolve;
     end
   end
 
@@ -284,87 +377,121 @@ module rake_lane
   logic [3:0]         position_digit;
   logic               pilot_batch;
   logic               pilot_negative;
-  logic signed [17:0] estimate_source_i;
-  logic signed [17:0] estimate_source_q;
-  logic signed [16:0] estimate_half_i;
-  logic signed [16:0] estimate_half_q;
-  logic signed [15:0] estimate_i;
-  logic signed [15:0] estimate_q;
-  logic signed [16:0] weight_error_i;
-  logic signed [16:0] weight_error_q;
-  logic signed [14:0] weight_step_i;
-  logic signed [14:0] weight_step_q;
-
-  assign position_digit = 4'(user_position % 8'd10);
+  logic [16:0]        estimate_bits [2];
+  logic               estimate_carry [2];
+  logic signed [16:0] estimate_plus_weight [2];
+  logic [17:0]        weight_total [2];
 
   always_ff @(posedge clk) begin
+    position_digit <= 4'(user_position % 8'd10);
     pilot_batch <= position_digit < {1'b0, user_pilot} + 4'd3;
     pilot_negative <= cfg_pilot[position_digit];
   end
 
-  // E = (s APQ / 2, -s API / 2); only +32,768 can overflow
+  // W + floor((E - W) / 4) is formed as floor((E + W + 2 W) / 4), E + W
+  // first. E = (s APQ / 2, -s API / 2) enters as its bits, inverted when the
+  // sum is negated, and a carry. Only a negated -65,536 overflows, so it
+  // keeps the carry clear and ends at 32,767.
   always_comb begin
-    estimate_source_i = pilot_negative ? -18'(prompt_q) : 18'(prompt_q);
-    estimate_source_q = pilot_negative ? 18'(prompt_i) : -18'(prompt_i);
-    estimate_half_i = 17'(estimate_source_i >>> 1);
-    estimate_half_q = 17'(estimate_source_q >>> 1);
-    weight_error_i = 17'(estimate_i) - 17'(finger_weight_i);
-    weight_error_q = 17'(estimate_q) - 17'(finger_weight_q);
+    estimate_bits[0] = 17'($signed(prompt_q[16:1] ^ {16{pilot_negative}}));
+    estimate_carry[0] = pilot_negative & ~prompt_q[0] & (prompt_q != -17'sd65536);
+    estimate_bits[1] = 17'($signed(prompt_i[16:1] ^ {16{~pilot_negative}}));
+    estimate_carry[1] = ~pilot_negative & ~prompt_i[0] & (prompt_i != -17'sd65536);
+    for (int k = 0; k < 2; k++) begin
+      weight_total[k] = 18'(estimate_plus_weight[k]) + {finger_weight[k][15], finger_weight[k], 1'b0};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (sums_final) begin
-      estimate_i <= (estimate_half_i > 17'sd32767) ? 16'sd32767 : 16'(estimate_half_i);
-      estimate_q <= (estimate_half_q > 17'sd32767) ? 16'sd32767 : 16'(estimate_half_q);
-    end
-    if (tail_symbol) begin
-      weight_step_i <= 15'(weight_error_i >>> 2);
-      weight_step_q <= 15'(weight_error_q >>> 2);
+      for (int k = 0; k < 2; k++) begin
+        estimate_plus_weight[k] <= 17'(({estimate_bits[k], 1'b1} + {17'(finger_weight[k]), estimate_carry[k]}) >> 1);
+      end
     end
   end
 
   // ============================================================================
   // Timing error and tracking step
   // ============================================================================
-  logic signed [18:0] timing_error;
-  logic signed [19:0] tracking_total;
-  logic signed [20:0] above_limit;
-  logic signed [20:0] below_limit;
-  logic signed [18:0] tracking_saturated;
-  logic               step_wanted;
+  logic signed [18:0] down_bound;
+  logic signed [18:0] up_bound;
+  logic [1:0]         down_carry;
+  logic [1:0]         up_carry;
   logic               step_down;
-  logic               step_outside;
-  logic [10:0]        stepped_delay;
+  logic               step_up;
+  logic signed [18:0] tracking_saturated;
+  logic               step_enabled;
   logic [1:0]         stepped_bank;
-  logic               step_applied;
+  logic               down_applies;
+  logic               up_applies;
+  logic               down_held;
+  logic               up_held;
+  logic [10:0]        delay_down;
+  logic [10:0]        delay_up;
   logic               step_held;
+  logic               step_clears;
 
-  // acc + err >= T and acc + err <= -T become err >= T - acc and
-  // err <= -T - acc, so the limits are formed while the squares run.
+  // acc' >= T and acc' <= -T are the signs of S + C - T 2^12 and
+  // S + C + (T - 1) 2^12. Each runs beside the add: the middle stage keeps
+  // the two carries into bit 24, the decision adds the top bits.
   always_ff @(posedge clk) begin
     if (sums_final) begin
-      above_limit <= 21'($signed({1'b0, cfg_threshold})) - 21'(finger_accumulator);
-      below_limit <= -21'($signed({1'b0, cfg_threshold})) - 21'(finger_accumulator);
+      step_enabled <= cfg_threshold != 18'd0;
+      down_bound <= -19'($signed({1'b0, cfg_threshold}));
+      up_bound <= 19'($signed({1'b0, cfg_threshold})) - 19'sd1;
     end
   end
 
+  // Both carries into bit 24 of S + C + bound 2^12
+  function automatic logic [1:0] middle_carries(input logic [11:0] bound_low);
+    logic [23:10] a;
+    logic [23:10] b;
+    logic [23:10] c;
+    logic [23:10] majority;
+    a = product_sum[23:10];
+    b = product_carry[23:10];
+    c = {bound_low, 2'd0};
+    majority = (a & b) | (a & c) | (b & c);
+    middle_carries = {majority[23], 1'(({1'b0, a ^ b ^ c} + {majority[22:10], first_carry}) >> 14)};
+  endfunction
+
+  // Sign of S + C + bound 2^12, from the top bits and the middle carries
+  function automatic logic top_negative(input logic [8:0] bound_high, input logic [1:0] carries);
+    logic [31:24] majority;
+    majority = (high_sum[31:24] & high_carry[31:24]) | (high_sum[31:24] & bound_high[7:0])
+             | (high_carry[31:24] & bound_high[7:0]);
+    top_negative = 1'(({high_sum ^ high_carry ^ bound_high, 1'b1} + {majority, carries}) >> 9);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    down_carry <= middle_carries(down_bound[11:0]);
+    up_carry <= middle_carries(up_bound[11:0]);
+  end
+
+  // Bits [32:24] above 63 or below -64 put acc' outside 19 bits.
   always_comb begin
-    timing_error = 19'(product_sum >>> 12);
-    tracking_total = 20'(finger_accumulator) + 20'(timing_error);
-    if (tracking_total > 20'sd262143) begin
+    step_down = ~top_negative(9'(down_bound >>> 12), down_carry);
+    step_up = top_negative(9'(up_bound >>> 12), up_carry);
+    if (!high_total[8] && high_total[7:6] != 2'd0) begin
       tracking_saturated = 19'sd262143;
-    end else if (tracking_total < -20'sd262144) begin
+    end else if (high_total[8] && high_total[7:6] != 2'd3) begin
       tracking_saturated = -19'sd262144;
     end else begin
-      tracking_saturated = 19'(tracking_total);
+      tracking_saturated = 19'(product_top);
     end
-    step_down = 21'(timing_error) >= above_limit;
-    step_wanted = (cfg_threshold != 18'd0) & (step_down | (21'(timing_error) <= below_limit));
-    step_outside = step_down ? (finger_delay == 11'd0) : (finger_delay == 11'd2047);
-    stepped_delay = step_down ? finger_delay - 11'd1 : finger_delay + 11'd1;
+  end
+
+  // Both step directions are prepared beside the comparison.
+  always_comb begin
     stepped_bank = {finger_antenna, ~finger_delay[0]};
-    step_applied = step_wanted & ~step_outside & bank_valid[stepped_bank];
-    step_held = step_wanted & ~step_outside & ~bank_valid[stepped_bank];
+    down_applies = step_enabled & bank_valid[stepped_bank] & (finger_delay != 11'd0);
+    up_applies = step_enabled & bank_valid[stepped_bank] & (finger_delay != 11'd2047);
+    down_held = step_enabled & ~bank_valid[stepped_bank] & (finger_delay != 11'd0);
+    up_held = step_enabled & ~bank_valid[stepped_bank] & (finger_delay != 11'd2047);
+    delay_down = finger_delay - 11'd1;
+    delay_up = finger_delay + 11'd1;
+    step_held = (step_down & down_held) | (step_up & up_held);
+    step_clears = step_enabled & (step_down | step_up) & ~step_held;
   end
 
   always_ff @(posedge clk) begin
@@ -386,23 +513,22 @@ module rake_lane
       finger_weight_i <= rec_rdata[28:13];
       finger_weight_q <= rec_rdata[44:29];
       finger_accumulator <= rec_rdata[63:45];
-      finger_offset <= rec_rdata[5:3] - 3'd1;
+      finger_offset <= 8'd1 << (rec_rdata[5:3] - 3'd1);
       stream_bank <= {rec_rdata[1], rec_rdata[2]};
       stream_first <= word_base + 12'(first_word_offset);
     end
-    if (tail_weight && pilot_batch) begin
-      finger_weight_i <= finger_weight_i + 16'(weight_step_i);
-      finger_weight_q <= finger_weight_q + 16'(weight_step_q);
+    // The last symbol has taken the old weight in this same cycle.
+    if (tail_symbol && pilot_batch) begin
+      finger_weight_i <= 16'(weight_total[0] >> 2);
+      finger_weight_q <= 16'(weight_total[1] >> 2);
     end
     if (tail_decide) begin
-      if (step_applied) begin
-        finger_delay <= stepped_delay;
+      if (step_down && down_applies) begin
+        finger_delay <= delay_down;
+      end else if (step_up && up_applies) begin
+        finger_delay <= delay_up;
       end
-      if (step_wanted && !step_held) begin
-        finger_accumulator <= 19'sd0;
-      end else begin
-        finger_accumulator <= tracking_saturated;
-      end
+      finger_accumulator <= step_clears ? 19'sd0 : tracking_saturated;
     end
   end
 
@@ -427,8 +553,8 @@ module rake_lane
         user_stale <= 1'b1;
       end
       if (pick_now) begin
-        pick_found <= candidate != 16'd0;
-        remaining <= remaining & ~(16'd1 << pick_lowest);
+        pick_found <= candidate_any;
+        remaining <= remaining & ~pick_one_hot;
       end
       unique case (state)
         IDLE: begin
@@ -453,7 +579,7 @@ module rake_lane
           end
         end
         PICK: begin
-          state <= (candidate != 16'd0) ? READ : USER_WRITE;
+          state <= candidate_any ? READ : USER_WRITE;
         end
         READ: begin
           if (rec_grant) begin
@@ -467,8 +593,11 @@ module rake_lane
             state <= STREAM;
           end
         end
+        // The write request goes out while the tail's last values are being
+        // registered. The record ports take rec_wdata only with the grant,
+        // which is registered and so comes a cycle later at the earliest.
         STREAM: begin
-          if (tail_decide) begin
+          if (tail_resolve) begin
             state <= FINGER_WRITE;
           end
         end
@@ -483,7 +612,7 @@ module rake_lane
           end
         end
         FINISH: begin
-          if (weigh_stage == 3'd0 && !complete_pending) begin
+          if (weigh_stage == 4'd0 && !complete_pending) begin
             state <= IDLE;
           end
         end
@@ -502,8 +631,8 @@ module rake_lane
       finger_index <= pick_index;
     end
     // The previous finger's last combining write (a read-modify-write at
-    // SF 256) lands at the latest in the cycle of this record's read data, so
-    // the mode and word index change only from here on.
+    // SF 256) lands at least a cycle before this record's read data, so the
+    // mode and word index change only from here on.
     if (state == WAIT && rec_rvalid) begin
       write_mode <= first_finger;
     end
@@ -568,8 +697,6 @@ module rake_lane
   // ============================================================================
   logic [5:0]         symbols_landed;
   logic [5:0]         last_symbol;
-  logic [3:0]         lane_used;
-  logic signed [32:0] symbol_scaled;
   logic signed [11:0] symbol_out;
   logic [3:0][11:0]   word_symbols;
 
@@ -577,30 +704,26 @@ module rake_lane
     for (int k = 0; k < 6; k++) begin
       last_symbol[k] = user_spreading <= 3'(6 - k);
     end
-    lane_used[0] = 1'b1;
-    lane_used[1] = user_spreading <= 3'd6;
-    lane_used[2] = user_spreading <= 3'd5;
-    lane_used[3] = user_spreading <= 3'd5;
-    symbol_scaled = product_sum >>> (5'd15 + 5'(user_spreading));
-    if (symbol_scaled > 33'sd2047) begin
-      symbol_out = 12'sd2047;
-    end else if (symbol_scaled < -33'sd2048) begin
-      symbol_out = -12'sd2048;
-    end else begin
-      symbol_out = 12'(symbol_scaled);
-    end
+    symbol_out = 12'(product_top >>> (4'd3 + 4'(user_spreading)));
   end
 
+  // A word's first symbol clears the rest, so unused symbols add zero. The
+  // first finger of a user adds its words to zero.
   always_ff @(posedge clk) begin
-    if (weigh_stage[2]) begin
-      word_symbols[symbols_landed[1:0]] <= symbol_out;
+    if (weigh_stage[3]) begin
+      if (symbols_landed[1:0] == 2'd0) begin
+        word_symbols <= {36'd0, symbol_out};
+      end else begin
+        word_symbols[symbols_landed[1:0]] <= symbol_out;
+      end
     end
     if (read_returning) begin
       old_word <= combining_rdata;
+    end else if (state == WAIT && rec_rvalid && first_finger) begin
+      old_word <= 64'd0;
     end
   end
 
-  // The first finger of a user writes its words, later fingers add into them.
   always_ff @(posedge clk) begin
     if (rst) begin
       symbols_landed <= 6'd0;
@@ -610,20 +733,20 @@ module rake_lane
       read_returning <= 1'b0;
       old_ready <= 1'b0;
     end else begin
-      lane_read <= weigh_stage[2] & ~write_mode & (symbols_landed[1:0] == 2'd0);
+      lane_read <= weigh_stage[3] & ~write_mode & (symbols_landed[1:0] == 2'd0);
       read_returning <= lane_read;
       if (stream_start) begin
         symbols_landed <= 6'd0;
         word_index <= 4'd0;
       end else begin
-        if (weigh_stage[2]) begin
+        if (weigh_stage[3]) begin
           symbols_landed <= symbols_landed + 6'd1;
         end
         if (combine_write) begin
           word_index <= word_index + 4'd1;
         end
       end
-      if (weigh_stage[2] && (symbols_landed[1:0] == 2'd3 || symbols_landed == last_symbol)) begin
+      if (weigh_stage[3] && (symbols_landed[1:0] == 2'd3 || symbols_landed == last_symbol)) begin
         complete_pending <= 1'b1;
       end else if (combine_write) begin
         complete_pending <= 1'b0;
@@ -640,8 +763,7 @@ module rake_lane
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      combine_data[16 * l +: 16] = (write_mode ? 16'd0 : old_word[16 * l +: 16])
-                                 + (lane_used[l] ? 16'(signed'(word_symbols[l])) : 16'd0);
+      combine_data[16 * l +: 16] = old_word[16 * l +: 16] + 16'(signed'(word_symbols[l]));
     end
   end
 
@@ -656,7 +778,7 @@ module rake_lane
   logic [2:0]       slot_spreading [3];
   logic             slot_zero [3];
 
-  assign packet_push = (state == FINISH) & (weigh_stage == 3'd0) & ~complete_pending;
+  assign packet_push = (state == FINISH) & (weigh_stage == 4'd0) & ~complete_pending;
 
   rake_rf_64x64 u_combining (
     .clk   (clk),

@@ -6,7 +6,7 @@ module rake_lane_despreader (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
-  input  logic [2:0]         offset,
+  input  logic [7:0]         offset_select,
   input  logic [2:0]         spreading,
   input  logic [24:0]        code_x,
   input  logic [24:0]        code_y,
@@ -27,19 +27,37 @@ module rake_lane_despreader (
 );
 
   // ============================================================================
-  // Align: four chips from the previous and current word
+  // Align and descramble four chips from the previous and current word
   // ============================================================================
   logic         first_word;
+  logic         window_step;
   logic [127:0] previous_word;
   logic [255:0] word_pair;
-  logic [143:0] window_next;
-  logic [8:0]   window_sum [9];
-  logic [8:0]   window_difference [9];
+  logic [143:0] window;
+  logic [8:0]   sample_i [9];
+  logic [8:0]   sample_q [9];
+  logic [3:0]   a_negative;
+  logic [3:0]   b_negative;
+  logic [8:0]   chip_i [3][4];
+  logic [8:0]   chip_q [3][4];
+  logic [3:0]   missing_i;
+  logic [3:0]   missing_q;
   logic         window_valid;
   logic         window_last;
 
+  assign window_step = word_valid & ~first_word;
   assign word_pair = {word_data, previous_word};
-  assign window_next = 144'(word_pair >> {offset, 4'b0000});
+
+  always_comb begin
+    window = 144'd0;
+    for (int k = 0; k < 8; k++) begin
+      window = window | ({144{offset_select[k]}} & word_pair[16 * k +: 144]);
+    end
+    for (int n = 0; n < 9; n++) begin
+      sample_i[n] = 9'($signed(window[16 * n +: 8]));
+      sample_q[n] = 9'($signed(window[16 * n + 8 +: 8]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +69,7 @@ module rake_lane_despreader (
       end else if (word_valid) begin
         first_word <= 1'b0;
       end
-      window_valid <= word_valid & ~first_word;
+      window_valid <= window_step;
     end
   end
 
@@ -61,81 +79,83 @@ module rake_lane_despreader (
     end
   end
 
-  // Descrambling only ever needs rI + rQ or rI - rQ, so both are formed here.
+  // The code steps with the words, so its bits match the window being formed.
+  rake_long_code u_long_code (
+    .clk        (clk),
+    .load       (start),
+    .load_x     (code_x),
+    .load_y     (code_y),
+    .step       (window_step),
+    .a_negative (a_negative),
+    .b_negative (b_negative)
+  );
+
+  // DI = a rI + b rQ and DQ = a rQ - b rI, each negated term taken as its
+  // inverse plus one. One of the two ones goes in as the carry, the other
+  // is left missing and is added in the sums.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 9; n++) begin
-      window_sum[n] <= 9'($signed(window_next[16 * n +: 8])) + 9'($signed(window_next[16 * n + 8 +: 8]));
-      window_difference[n] <= 9'($signed(window_next[16 * n +: 8])) - 9'($signed(window_next[16 * n + 8 +: 8]));
+    for (int t = 0; t < 4; t++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        chip_i[kind][t] <= 9'(({sample_i[2 * t + kind] ^ {9{a_negative[t]}}, 1'b1}
+                             + {sample_q[2 * t + kind] ^ {9{b_negative[t]}}, a_negative[t]}) >> 1);
+        chip_q[kind][t] <= 9'(({sample_q[2 * t + kind] ^ {9{a_negative[t]}}, 1'b1}
+                             + {sample_i[2 * t + kind] ^ {9{~b_negative[t]}}, a_negative[t]}) >> 1);
+      end
     end
+    missing_i <= b_negative;
+    missing_q <= ~b_negative;
     window_last <= word_last;
   end
 
   // ============================================================================
-  // Descramble and sum each group of four chips
+  // Sum each group of four chips
   // ============================================================================
-  logic [3:0]  a_negative;
-  logic [3:0]  b_negative;
-  logic [3:0]  ab_positive;
-  logic [11:0] group_total [8];
-  logic [11:0] group_sum [8];
+  logic [10:0] group_total [8];
+  logic [7:0]  group_carry_next;
+  logic [10:0] group_sum [8];
+  logic [7:0]  group_carry;
   logic        sum_valid;
   logic        sum_last;
 
-  rake_long_code u_long_code (
-    .clk         (clk),
-    .load        (start),
-    .load_x      (code_x),
-    .load_y      (code_y),
-    .step        (window_valid),
-    .a_negative  (a_negative),
-    .b_negative  (b_negative),
-    .ab_positive (ab_positive)
-  );
-
-  // DI = a rI + b rQ and DQ = a rQ - b rI reduce to a (rI + rQ) and
-  // -b (rI - rQ) when a b = 1, else to a (rI - rQ) and -b (rI + rQ).
-  // Totals 0 to 5 are early, prompt and late (I then Q), 6 and 7 the DPDCH.
-  logic [11:0] term [8][4];
-  logic [3:0]  negate [8];
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        term[2 * kind][t] = 12'($signed(ab_positive[t] ? window_sum[2 * t + kind] : window_difference[2 * t + kind]));
-        term[2 * kind + 1][t] = 12'($signed(ab_positive[t] ? window_difference[2 * t + kind] : window_sum[2 * t + kind]));
-        negate[2 * kind][t] = a_negative[t];
-        negate[2 * kind + 1][t] = ~b_negative[t];
-      end
-      term[6][t] = term[2][t];
-      term[7][t] = term[3][t];
-      negate[6][t] = a_negative[t] ^ t[1];
-      negate[7][t] = ~b_negative[t] ^ t[1];
-    end
-  end
-
-  // Carry-save sum of four terms, each negated as its inverse plus one
-  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c,
-                                           input logic carry_in);
-    logic [10:0] majority;
-    majority = (a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]);
-    compress = {majority, carry_in, a ^ b ^ c};
+  // Four chips and three missing ones through one 4:2 compressor row and
+  // an add. The fourth missing one goes to the accumulator as its carry in.
+  function automatic logic [10:0] group_add(input logic [8:0] chip_0, input logic [8:0] chip_1,
+                                            input logic [8:0] chip_2, input logic [8:0] chip_3,
+                                            input logic [2:0] missing);
+    logic [10:0] a;
+    logic [10:0] b;
+    logic [10:0] c;
+    logic [10:0] d;
+    logic [10:0] parity;
+    logic [10:0] carry_in;
+    logic [9:0]  carry;
+    a = 11'($signed(chip_0));
+    b = 11'($signed(chip_1));
+    c = 11'($signed(chip_2));
+    d = 11'($signed(chip_3));
+    parity = a ^ b ^ c ^ d;
+    carry_in = {(a[9:0] & b[9:0]) | (a[9:0] & c[9:0]) | (b[9:0] & c[9:0]), missing[0]};
+    carry = (parity[9:0] & carry_in[9:0]) | (~parity[9:0] & d[9:0]);
+    group_add = 11'(({parity ^ carry_in, 1'b1} + {carry, missing[1], missing[2]}) >> 1);
   endfunction
 
+  // Totals 0 to 5 are early, prompt and late (I then Q), 6 and 7 the DPDCH,
+  // whose code negates chips 2 and 3.
   always_comb begin
-    logic [11:0] inverted [4];
-    logic [23:0] level_1;
-    logic [23:0] level_2;
-    logic [23:0] level_3;
-    for (int k = 0; k < 8; k++) begin
-      for (int t = 0; t < 4; t++) begin
-        inverted[t] = term[k][t] ^ {12{negate[k][t]}};
-      end
-      level_1 = compress(inverted[0], inverted[1], inverted[2], negate[k][0]);
-      level_2 = compress(inverted[3], level_1[11:0], {10'd0, negate[k][2] & negate[k][3], negate[k][2] ^ negate[k][3]},
-                         negate[k][1]);
-      level_3 = compress(level_1[23:12], level_2[23:12], level_2[11:0], 1'b0);
-      group_total[k] = level_3[11:0] + level_3[23:12];
+    for (int kind = 0; kind < 3; kind++) begin
+      group_total[2 * kind] = group_add(chip_i[kind][0], chip_i[kind][1], chip_i[kind][2], chip_i[kind][3],
+                                        missing_i[2:0]);
+      group_total[2 * kind + 1] = group_add(chip_q[kind][0], chip_q[kind][1], chip_q[kind][2], chip_q[kind][3],
+                                            missing_q[2:0]);
+      group_carry_next[2 * kind] = missing_i[3];
+      group_carry_next[2 * kind + 1] = missing_q[3];
     end
+    group_total[6] = group_add(chip_i[1][0], chip_i[1][1], ~chip_i[1][2], ~chip_i[1][3],
+                               {~missing_i[2], missing_i[1:0]});
+    group_total[7] = group_add(chip_q[1][0], chip_q[1][1], ~chip_q[1][2], ~chip_q[1][3],
+                               {~missing_q[2], missing_q[1:0]});
+    group_carry_next[6] = ~missing_i[3];
+    group_carry_next[7] = ~missing_q[3];
   end
 
   always_ff @(posedge clk) begin
@@ -148,6 +168,7 @@ module rake_lane_despreader (
 
   always_ff @(posedge clk) begin
     group_sum <= group_total;
+    group_carry <= group_carry_next;
     sum_last <= window_last;
   end
 
@@ -157,16 +178,18 @@ module rake_lane_despreader (
   logic [5:0]         group;
   logic [5:0]         group_next;
   logic [5:0]         symbol_mask;
-  logic               group_first;
   logic               symbol_first;
   logic               symbol_end;
   logic signed [16:0] accumulator [6];
-  logic signed [16:0] group_value [8];
+  logic signed [16:0] accumulator_next [6];
+
+  // Sum plus carry in, formed as one adder one bit wider
+  function automatic logic [16:0] accumulate(input logic [16:0] total, input logic [10:0] value,
+                                             input logic carry);
+    accumulate = 17'(({total, 1'b1} + {17'($signed(value)), carry}) >> 1);
+  endfunction
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      group_value[k] = 17'(signed'(group_sum[k]));
-    end
     for (int k = 0; k < 6; k++) begin
       symbol_mask[k] = spreading > 3'(k + 1);
     end
@@ -177,7 +200,6 @@ module rake_lane_despreader (
   always_ff @(posedge clk) begin
     if (rst) begin
       group <= 6'd0;
-      group_first <= 1'b0;
       symbol_first <= 1'b0;
       symbol_end <= 1'b0;
       symbol_valid <= 1'b0;
@@ -185,7 +207,6 @@ module rake_lane_despreader (
     end else begin
       if (start || sum_valid) begin
         group <= group_next;
-        group_first <= start;
         symbol_first <= (group_next & symbol_mask) == 6'd0;
         symbol_end <= (group_next & symbol_mask) == symbol_mask;
       end
@@ -194,13 +215,26 @@ module rake_lane_despreader (
     end
   end
 
+  // The DPCCH sums are cleared at the start, which never meets a group.
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      accumulator_next[k] = start ? 17'sd0 : accumulate(accumulator[k], group_sum[k], group_carry[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || sum_valid) begin
+      accumulator <= accumulator_next;
+    end
+  end
+
+  // A symbol's first group selects a sum started from zero.
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      for (int k = 0; k < 6; k++) begin
-        accumulator[k] <= (group_first ? 17'sd0 : accumulator[k]) + group_value[k];
-      end
-      symbol_i <= (symbol_first ? 17'sd0 : symbol_i) + group_value[6];
-      symbol_q <= (symbol_first ? 17'sd0 : symbol_q) + group_value[7];
+      symbol_i <= symbol_first ? accumulate(17'd0, group_sum[6], group_carry[6])
+                               : accumulate(symbol_i, group_sum[6], group_carry[6]);
+      symbol_q <= symbol_first ? accumulate(17'd0, group_sum[7], group_carry[7])
+                               : accumulate(symbol_q, group_sum[7], group_carry[7]);
       symbol_last <= sum_last;
     end
   end

@@ -9,8 +9,7 @@ module rake_long_code (
   input  logic [24:0] load_y,
   input  logic        step,
   output logic [3:0]  a_negative,
-  output logic [3:0]  b_negative,
-  output logic [3:0]  ab_positive
+  output logic [3:0]  b_negative
 );
 
   logic [24:0] state_x;
@@ -50,7 +49,6 @@ module rake_long_code (
       for (int t = 0; t < 4; t++) begin
         a_negative[t] <= code_x[t] ^ code_y[t];
         b_negative[t] <= code_x[t] ^ code_y[t] ^ t[0] ^ c2_negative[t / 2];
-        ab_positive[t] <= ~(t[0] ^ c2_negative[t / 2]);
       end
     end
   end

@@ -1,11 +1,13 @@
 // ==============================================================================
-// rake_multiplier.sv    Signed 17 x 16 multiplier, carry-save output
+// rake_multiplier.sv    Radix-4 Booth product in carry-save form
 // ==============================================================================
 
 module rake_multiplier (
   input  logic               clk,
   input  logic signed [16:0] multiplicand,
-  input  logic signed [15:0] multiplier,
+  input  logic [7:0]         digit_one,
+  input  logic [7:0]         digit_two,
+  input  logic [7:0]         digit_negative,
   output logic [32:0]        partial_sum,
   output logic [32:0]        partial_carry
 );
@@ -20,28 +22,20 @@ module rake_multiplier (
   endfunction
 
   // ============================================================================
-  // Radix-4 Booth rows
+  // Radix-4 Booth rows from digits encoded a stage earlier
   // ============================================================================
   logic [32:0] row [9];
 
   always_comb begin
-    logic [16:0] digit_bits;
-    logic        one;
-    logic        two;
-    logic        negative;
     logic [18:0] magnitude;
     logic [18:0] partial;
-    digit_bits = {multiplier, 1'b0};
     row[8] = 33'd0;
     for (int i = 0; i < 8; i++) begin
-      one = digit_bits[2 * i + 1] ^ digit_bits[2 * i];
-      two = (digit_bits[2 * i + 2] & ~digit_bits[2 * i + 1] & ~digit_bits[2 * i])
-          | (~digit_bits[2 * i + 2] & digit_bits[2 * i + 1] & digit_bits[2 * i]);
-      negative = digit_bits[2 * i + 2];
-      magnitude = ({19{one}} & {{2{multiplicand[16]}}, multiplicand}) | ({19{two}} & {multiplicand[16], multiplicand, 1'b0});
-      partial = magnitude ^ {19{negative}};
+      magnitude = ({19{digit_one[i]}} & {{2{multiplicand[16]}}, multiplicand})
+                | ({19{digit_two[i]}} & {multiplicand[16], multiplicand, 1'b0});
+      partial = magnitude ^ {19{digit_negative[i]}};
       row[i] = 33'($signed(partial)) << (2 * i);
-      row[8][2 * i] = negative;
+      row[8][2 * i] = digit_negative[i];
     end
   end
 

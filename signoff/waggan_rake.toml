@@ -6,10 +6,13 @@ include = "signoff/waggan_rake.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/waggan_rake/1_synth.v"
-odb   = "build/waggan_rake/6_final.odb"
-gds   = "build/waggan_rake/6_final.gds"
+odb   = "build/waggan_rake/$stage.odb"
+gds   = "build/waggan_rake/$stage.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
