@@ -58,3 +58,51 @@ reason = "scan flops and chains are put in by the flow after global placement"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] is decoded"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.sync_meta"]
+modes  = ["func"]
+reason = "asynchronous reset port, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_rst_sync.sync_meta"]
+modes  = ["func"]
+reason = "asynchronous reset port, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cdc.core_up"]
+modes  = ["func"]
+reason = "core out-of-reset level, synchronized to fabric_clk as core_ready"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.core_idle", "irq_core"]
+reason = "four-phase request and acknowledge, the core half's idle level and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cmd_write", "cmd_addr", "cmd_wdata"]
+reason = "command fields held in fabric registers while the request is high, taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cmd_rdata"]
+reason = "read data held in core registers while the acknowledge is high, taken by the fabric on the synchronized acknowledge"
