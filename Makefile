@@ -39,6 +39,8 @@ xcheck: build/$(DESIGN)/1_synth.v
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+-include flow/backend.mk
+-include flow/checks.mk
 
 early: build/$(DESIGN)/4_place.odb
 	signoff run $(CONFIG) --early build/$(DESIGN)/4_place.odb --out build/signoff/early

@@ -54,14 +54,17 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Resets
 # ------------------------------------------------------------------------------
 
-# core_rst_n is asynchronous at the port and enters a two-flop synchronizer.
+# core_rst_n is asynchronous at the port and enters a two-flop synchronizer, so
+# it is bounded by one period from a zero input delay and has no hold check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 868 -ignore_clock_latency -from [get_ports core_rst_n]
-# The synchronizer takes the reset at any phase, so there is no hold check.
+# The synchronizer takes the reset at any phase.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n is asynchronous at the port and enters a two-flop synchronizer.
+# fabric_rst_n is bounded in the same way.
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay 868 -ignore_clock_latency -from [get_ports fabric_rst_n]
-# The synchronizer takes the reset at any phase, so there is no hold check.
+# The synchronizer takes the reset at any phase.
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # ------------------------------------------------------------------------------
@@ -88,17 +91,18 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {thru_in_data[*] thru_in_s
 set_output_delay {*}$core_outside -max 470 [get_ports {thru_out_data[*] thru_out_side[*] thru_out_valid}]
 set_output_delay {*}$core_outside -min 0   [get_ports {thru_out_data[*] thru_out_side[*] thru_out_valid}]
 
-# Scan chains 0 to 14, which have no functional budget
+# Scan chains 0 to 14 are timed in shift mode. Here their pins get half a
+# period, which any chain head or tail meets.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core_outside -max 0 [get_ports $core_scan_in]
-set_input_delay  {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay  {*}$core_outside -max 434 [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 434 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0   [get_ports $core_scan_out]
 
 # ------------------------------------------------------------------------------
 # fabric_clk interfaces
@@ -118,8 +122,8 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 set_output_delay {*}$fabric_outside -max 1000 [get_ports irq]
 set_output_delay {*}$fabric_outside -min 0    [get_ports irq]
 
-# Scan chain 15 holds the fabric_clk flops.
-set_input_delay  {*}$fabric_outside -max 0 [get_ports {scan_in[15]}]
-set_input_delay  {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric_outside -max 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
+# Scan chain 15 holds the fabric_clk flops and takes the same budget.
+set_input_delay  {*}$fabric_outside -max 434 [get_ports {scan_in[15]}]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_outside -max 434 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_outside -min 0   [get_ports {scan_out[15]}]

@@ -19,7 +19,7 @@ FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open
 # Synthesis maps for the core_clk period.
 export SYNTH_CLOCK_PS ?= 868
 
-.PHONY: synth floorplan scan pdn global-place resize place check-floorplan early clean-flow
+.PHONY: synth floorplan scan pdn global-place resize place check-floorplan ir-estimate image clean-flow
 
 synth:        $(FLOW_BUILD)/1_synth.v
 floorplan:    $(FLOW_BUILD)/2_floorplan.odb
@@ -48,8 +48,11 @@ $(FLOW_LIB_STAMP):
 # An OpenROAD stage fails on any error and on any SDC name that matches nothing.
 define run_openroad
 	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
-	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	start=$$(date +%s); \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log; \
+	  status=$${PIPESTATUS[0]}; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/runtimes.txt; \
+	  test $$status -eq 0
 	! grep -E '\[ERROR|\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log
 endef
 
@@ -57,7 +60,11 @@ SHELL := /bin/bash
 
 $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/platform.tcl $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_LIB_STAMP)
 	mkdir -p $(FLOW_LOGS)
-	$(YOSYS) -Q -T -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl > /dev/null
+	start=$$(date +%s); \
+	  $(YOSYS) -Q -T -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl > /dev/null; \
+	  status=$$?; \
+	  echo "synth $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/runtimes.txt; \
+	  test $$status -eq 0
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/setup.tcl constraints/waggan_rake_func.sdc
 	$(call run_openroad,floorplan)
@@ -82,11 +89,21 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_2_resize.odb flow/detail_place.tcl
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(FLOW_BUILD)/4_place.odb
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log; \
+	CHECK_ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-early: $(FLOW_BUILD)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $< --out $(FLOW_BUILD)/early
+ir-estimate: $(FLOW_BUILD)/4_place.odb
+	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/ir_estimate.tcl 2>&1 | tee $(FLOW_LOGS)/ir_estimate.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+image: $(FLOW_BUILD)/4_place.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(FLOW_BUILD)/reports/place_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl
+	convert $(FLOW_BUILD)/reports/place_full.png -resize 900x -colors 32 runs/waggan_rake_place.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -66,7 +66,7 @@ abc -D $clock_ps -constr $constraints {*}$abc_libs {*}$dont_use
 setundef -zero
 opt_clean -purge
 
-splitnets -ports
+splitnets
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 opt_clean -purge
 

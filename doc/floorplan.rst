@@ -1,0 +1,161 @@
+.. ==============================================================================
+.. floorplan.rst    Floorplan, clocking and power grid of the block
+.. ==============================================================================
+
+====================================
+Floorplan, clocking and power grid
+====================================
+
+1 Outline
+=========
+
+The block is a 2:1 rectangle with its long axis east-west. Eight tall SRAMs
+stand in one row along the south core edge, and the lanes, their combining
+memories and the user table fill a band along the north edge. The core is
+sized by `flow/floorplan.tcl` from the synthesized netlist, so it follows the
+RTL. The figures below are those of the first synthesis of the full RTL
+(LANES = 3).
+
+The core area is derived as shown in the following table.
+
+==============================================  ===============
+Item                                            Value
+==============================================  ===============
+Synthesized standard cells (52,513 cells)       6,944 um2
+Scan swap, 7,675 flops x (0.3645 - 0.2916) um2  560 um2
+Tree, port buffers, hold and repair (x 1.20)    9,004 um2
+Macros (8 x 1,404.5 + 361.2 + 3 x 234.1)        12,299 um2
+Core at 52% utilization                         40,969 um2
+Core height (529 rows of 0.27 um)               142.83 um
+Die, 2:1 with a 1.08 um margin                  291.06 x 145.53 um
+Core                                            288.90 x 142.83 um
+==============================================  ===============
+
+The growth factor of 1.20 covers the clock tree, the port buffers (about
+1,400), hold buffers for shift mode and the SRAM inputs, and timing repair.
+Cell area grew by 8 to 24% between the scan netlist and routing on earlier
+ASAP7 blocks, and the placed design measures 7,813 um2, 6% above the scan
+netlist. The core is about 7% larger than the 270 x 135 um of the plan, because
+the synthesized area is above the plan's 6,500 um2 for the final design.
+
+The macro row needs at least 271.76 um: two ends of 34 um, four pairs of
+45.40 um (two SRAMs of 16.72 um facing a channel of 11.96 um), the centre gap of
+20 um and two back-to-back gaps of 1.08 um. The core is wider than that, so the
+two ends take up the remainder and become 42.57 um each.
+
+2 Regions
+=========
+
+The regions of the core are listed west to east in the following table.
+
+=====================  ===============  ========================================================
+Region                 x (um)           Content
+=====================  ===============  ========================================================
+West end               1.08 to 43.65    through-bus stage A, beside its pins
+Finger tables 0, 1     43.65 to 89.05   `u_finger_table_0` (MY), channel, `u_finger_table_1` (R0)
+Back-to-back gap       89.05 to 90.13   hard placement blockage
+Banks 0, 1             90.13 to 135.53  `u_bank_0` (R180), antenna 0 staging, `u_bank_1` (MX)
+Centre gap             135.53 to 155.53 bank grant, arbiter, handshake, clock and reset pins
+Banks 2, 3             155.53 to 200.93 `u_bank_2` (R180), antenna 1 staging, `u_bank_3` (MX)
+Back-to-back gap       200.93 to 202.01 hard placement blockage
+Finger tables 2, 3     202.01 to 247.41 `u_finger_table_2` (MY), channel, `u_finger_table_3` (R0)
+East end               247.41 to 289.98 through-bus stage B, beside its pins
+North band             y 85 to 143.91   lanes 0 to 2 west to east, scheduler, symbol output, host
+=====================  ===============  ========================================================
+
+The SRAM pins all lie on the west edge of the macro in R0. The west macro of
+each pair is therefore mirrored (MY), so that both face the channel, and the
+banks are flipped as well (MX), so that the read data pins sit at the top of
+the pin edge, nearest the lanes. The macros are placed on the M4 pin tracks,
+which leaves the finger tables 24 nm above the core edge and the north macros
+up to 72 nm below it.
+
+The north band holds one combining memory over the middle of each lane's third
+of the width, and the user table over the centre gap beside the scheduler.
+Lane 1's memory would share the centre with the user table, so it stands one
+channel (11.96 um) west of it. All four north macros are in R0 and flush with
+the north core edge.
+
+Rows stop 1.08 um short of every macro. Taps (TAPCELL_ASAP7_75t_R) stand every
+25 um and at both ends of every row segment, which also covers the 9.8 um rows
+of the channels. The back-to-back gaps are too narrow for a tapped row and are
+blocked.
+
+The through-bus registers are placed before global placement: each stage A
+register beside its west pin and each stage B register beside its east pin,
+with their clock gates next to them. They are fixed while the rest of the logic
+is placed, so the whole cycle from stage A to stage B is spent crossing the
+block. Global placement targets a uniform density of 60%, which sets the
+density of the north band and the channels, and leaves the ends and the north
+corners mostly empty.
+
+3 Pins
+======
+
+Pins are placed by `flow/floorplan.tcl` on the edges given in the following
+table. Horizontal edges use M5 and M7, vertical edges M4 and M6.
+
+=====================================  =====  ======================================================
+Ports                                  Edge   Placement
+=====================================  =====  ======================================================
+`smp_tdata[63:0]`                      south  evenly in bit order below the bank 0 and 1 channel
+`smp_tdata[127:64]`                    south  evenly in bit order below the bank 2 and 3 channel
+`smp_tvalid`, `smp_tready`             south  below the centre gap
+`core_clk`, `core_rst_n`, `scan_en`    south  below the centre gap
+`scan_in[i]`, `scan_out[i]`, i < 15    south  below the i-th fifteenth of the core, moved clear of macros
+`scan_in[15]`, `scan_out[15]`          south  below the centre gap
+`sym_*`                                north  east of the user table
+`ahb_*`, `irq`                         north  between the lane 0 and lane 1 memories
+`fabric_clk`, `fabric_rst_n`           north  with the AHB-Lite pins
+`thru_in_*`                            west   evenly over the full height, in bit order
+`thru_out_*`                           east   evenly over the full height, in bit order
+=====================================  =====  ======================================================
+
+The pins without a fixed order are placed against a first placement of the
+logic that ignores them, within their regions.
+
+4 Clocking
+==========
+
+`core_clk` enters at the south edge below the centre gap, and the tree will be
+rooted there. `fabric_clk` enters at the north edge beside the AHB-Lite pins,
+near the host interface. Placement is timed with ideal clocks. The SRAM clock
+pins will be taken off the stock macro tree and driven from the register tree
+about 30 ps ahead of the registers around them, which covers most of the
+SRAMs' 50 ps input hold. After the tree is built, the flow sets
+`clock_tree_built` and reads the SDC again, so that the port budgets count from
+the mean clock arrival.
+
+5 Power grid
+============
+
+The grid runs from M1 and M2 rails to M9 straps, and the block's supply pins
+are the M9 straps. Its layers are listed in the following table.
+
+=====  ==========  =========  ============  ===========  ============================
+Layer  Direction   Width      VDD to VSS    Pitch        Connects to
+=====  ==========  =========  ============  ===========  ============================
+M1     horizontal  0.018 um   rails         0.54 um      M2
+M2     horizontal  0.018 um   rails         0.54 um      M5
+M5     vertical    0.12 um    0.072 um      5.4 um       M6, SRAM M4 bars
+M6     horizontal  0.288 um   0.096 um      5.4 um       M7 (cut pitch 0.078 um)
+M7     vertical    0.544 um   0.48 um       10.8 um      M8
+M8     horizontal  1.6 um     1.6 um        21.6 um      M9 (cut pitch 0.114 um)
+M9     vertical    1.6 um     1.6 um        21.6 um      supply pins
+=====  ==========  =========  ============  ===========  ============================
+
+The V6 and V8 arrays use the cut pitches above because the default arrays of
+the grid generator break the cut spacing of the kit's rules. The SRAMs' supply
+pins are M4 bars, which the core's M5 straps cross and reach through a macro
+grid of M4 to M5 vias. M8 and M9 have no resistance in the kit, so every stage
+gives them 8.4 and 8.9 mohm/um before any analysis.
+
+The limit is a static drop of 3% per rail, 21 mV of the 0.70 V typical supply.
+The current is estimated in the following table.
+
+=====================================  =============
+Item                                   Value
+=====================================  =============
+SRAMs (8 x 3.0 + 1.0 + 3 x 1.2 mW)     28.6 mW
+Standard cells (estimate)              see below
+=====================================  =============
