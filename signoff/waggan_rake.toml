@@ -46,6 +46,14 @@ sdc  = ["constraints/waggan_rake_shift.sdc"]
 # Scan
 # ------------------------------------------------------------------------------
 
+# The specification budgets scan ports in shift only. In func they are static
+# test pins, so the SDC gives them half a period, which this entry holds it to.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.434]
+output_ns = [0.0, 0.434]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
