@@ -37,6 +37,7 @@ step bench signoff run signoff/waggan_rake.toml --only lock,design,bench,mutants
 step place make place THREADS="$threads"
 step early signoff run signoff/waggan_rake.toml --early build/waggan_rake/4_place.odb --out build/signoff/early
 step floorplan make check-floorplan
+step scan-shift make scan-shift STAGE=4_place
 step xcheck bash scripts/xcheck.sh build/waggan_rake/1_synth.v
 
 if [ "$failed" -ne 0 ]; then
