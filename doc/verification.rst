@@ -1,0 +1,90 @@
+.. ==============================================================================
+.. verification.rst    Reference model, testbench and own checks
+.. ==============================================================================
+
+=================================
+Waggan-RAKE verification
+=================================
+
+1 Reference model
+=================
+
+`model/rake_model.py` is a bit-exact model of the specification, written
+without reference to the RTL. It covers the long code, sample layout and bank
+mapping, the 65-word finger stream, descrambling, despreading, weighting,
+combining, the weight update, tracking with held-back steps, record and user
+write-back with the frame wrap, bank validity and the packet format.
+`model/gen_cases.py` writes the scenario files under `tests/cases/` from fixed
+seeds, and `tests/cases/README.rst` gives their format. `model/test_model.py`
+holds 19 pytest checks, among them the tap form of c2 against c1 shifted by
+16,777,232 chips, hand-worked arithmetic examples, and a regeneration of every
+scenario compared with the committed files.
+
+The model takes every listed batch as starting at its tick and ending within
+the batch period, and the generator asserts that no read of a listed batch is
+stale and no tick is dropped under the pacing it writes. Host writes during a
+batch are not modelled. The runs that make them check their outcome from the
+specification instead.
+
+2 Testbench
+===========
+
+`tb/waggan_rake_tb.sv` drives only the ports of `waggan_rake`. Inputs change on
+falling edges and outputs are sampled on rising edges. Every run checks the
+AXI4-Stream stability rules, the AHB-Lite response protocol, `smp_tready`, and
+that `thru_out_*` equals `thru_in_*` two cycles earlier, in every cycle, and
+has a watchdog. Each packet is also checked without the model: user, position
+and length, zero in unused symbol places, no packet before its batch's tick,
+and no overlap of batches.
+
+The runs are listed in the following table.
+
+===============  ===========================================================================
+Run              Checks
+===============  ===========================================================================
+`workload`       128 users x 16 fingers, all four sample phases, one user across the frame
+                 boundary; every packet and 464 records bit-exact; prints
+                 `FIGURE batch_cycles` for batch 2
+`phases`         every fourth-chip boundary of a 65-word stream, delays near 0 and 2,047
+`frame_wrap`     users at positions 147 to 150 across the frame boundary, frame-start states
+`tracking`       steps applied, a step held back on an untagged bank until it is valid,
+                 steps wanted outside 0 to 2,047
+`init`           RUN before INIT_DONE, reset value and access of every register, W1C, record
+                 staging and holding, table reads waiting for the clear, every ERROR case
+`core_reset`     core reset alone mid-packet with a batch queued and a table read in flight,
+                 the through-bus streaming every cycle, an access in the first cycle after
+`fabric_reset`   fabric reset alone while a record write is in flight, an access in the first
+                 cycle after
+`host_race`      host writes to a held user record, a held finger record and the other half
+                 of a held finger word, mid-batch
+`overrun`        a batch stalled by `sym_tready` flags its stale reads; a late batch of safe
+                 reads is not flagged
+`one_bank`       every finger on one bank: ticks queue, TICK_LOST, stale flags, no deadlock
+`backpressure`   random `sym_tready` with bit-exact packets, through-bus data held while
+                 valid is low, interrupt on BATCH_DONE
+===============  ===========================================================================
+
+The case of a W1C and a hardware set of one STATUS bit in the same cycle can't
+be aligned from the ports and is not tested.
+
+3 Own checks
+============
+
+The checks that `signoff` does not make are scripts of the project. Each was
+seen to fail on a bad input, as the table says.
+
+=====================================  ================================================  ===================================================
+Script                                 Checks                                            Seen to fail on
+=====================================  ================================================  ===================================================
+`scripts/xcheck.sh`                    four-state Icarus simulation of the synthesized   a netlist copy with the reset input of `sym_tvalid`'s
+                                       netlist: no control output unknown after reset    flop cut; it first found `sym_tlast` unknown, which
+                                                                                         the RTL then fixed
+`scripts/scan_shift.sh`                a pattern shifted through all 16 chains at 10 ns, a netlist copy with one flop bypassed in chain 3
+                                       length and polarity of each chain, every flop
+                                       in exactly one chain
+`scripts/check_targets.tcl`            utilization, SLVT share, spare area and           a copy with LVT cells swapped to SLVT (47.9%), an
+                                       coverage, clock insertion and skew over all       SDC without `fabric_clk`
+                                       sinks
+`scripts/check_floorplan.tcl`          utilization, keep-outs, pin sides, macro          a copy with `thru_in_data[0]` moved to the north
+                                       orientation, chains, routing layers               edge
+=====================================  ================================================  ===================================================
