@@ -13,35 +13,34 @@ The block is a 2:1 rectangle with its long axis east-west. Eight tall SRAMs
 stand in one row along the south core edge, and the lanes, their combining
 memories and the user table fill a band along the north edge. The core is
 sized by `flow/floorplan.tcl` from the synthesized netlist, so it follows the
-RTL. The figures below are those of the first synthesis of the full RTL
-(LANES = 3).
+RTL. The figures below are those of run 005 (LANES = 3).
 
 The core area is derived as shown in the following table.
 
 ==============================================  ===============
 Item                                            Value
 ==============================================  ===============
-Synthesized standard cells (52,513 cells)       6,944 um2
-Scan swap, 7,675 flops x (0.3645 - 0.2916) um2  560 um2
-Tree, port buffers, hold and repair (x 1.20)    9,004 um2
+Synthesized standard cells (49,572 cells)       6,919 um2
+Scan swap, 7,579 flops x (0.3645 - 0.2916) um2  553 um2
+Tree, port buffers, hold and repair (x 1.20)    8,966 um2
 Macros (8 x 1,404.5 + 361.2 + 3 x 234.1)        12,299 um2
-Core at 52% utilization                         40,969 um2
-Core height (529 rows of 0.27 um)               142.83 um
-Die, 2:1 with a 1.08 um margin                  291.06 x 145.53 um
-Core                                            288.90 x 142.83 um
+Core at 52% utilization                         40,894 um2
+Core height (530 rows of 0.27 um)               143.10 um
+Die, 2:1 with a 1.08 um margin                  290.52 x 145.26 um
+Core                                            288.36 x 143.10 um
 ==============================================  ===============
 
-The growth factor of 1.20 covers the clock tree, the port buffers (about
-1,400), hold buffers for shift mode and the SRAM inputs, and timing repair.
-Cell area grew by 8 to 24% between the scan netlist and routing on earlier
-ASAP7 blocks, and the placed design measures 7,813 um2, 6% above the scan
-netlist. The core is about 7% larger than the 270 x 135 um of the plan, because
-the synthesized area is above the plan's 6,500 um2 for the final design.
+The growth factor of 1.20 is an estimate for the clock tree, the port buffers
+(about 1,400), hold buffers for shift mode and the SRAM inputs, and timing
+repair. The placed design, with port buffers and repair but no tree or hold
+buffers, measures 7,753 um2 (4% above the scan netlist) at 49.1% utilization.
+The core is about 7% larger than the 270 x 135 um of the plan, because the
+synthesized area is already above the plan's 6,500 um2 for the final design.
 
 The macro row needs at least 271.76 um: two ends of 34 um, four pairs of
 45.40 um (two SRAMs of 16.72 um facing a channel of 11.96 um), the centre gap of
 20 um and two back-to-back gaps of 1.08 um. The core is wider than that, so the
-two ends take up the remainder and become 42.57 um each.
+two ends take up the remainder and become 42.30 um each.
 
 2 Regions
 =========
@@ -51,16 +50,16 @@ The regions of the core are listed west to east in the following table.
 =====================  ===============  ========================================================
 Region                 x (um)           Content
 =====================  ===============  ========================================================
-West end               1.08 to 43.65    through-bus stage A, beside its pins
-Finger tables 0, 1     43.65 to 89.05   `u_finger_table_0` (MY), channel, `u_finger_table_1` (R0)
-Back-to-back gap       89.05 to 90.13   hard placement blockage
-Banks 0, 1             90.13 to 135.53  `u_bank_0` (R180), antenna 0 staging, `u_bank_1` (MX)
-Centre gap             135.53 to 155.53 bank grant, arbiter, handshake, clock and reset pins
-Banks 2, 3             155.53 to 200.93 `u_bank_2` (R180), antenna 1 staging, `u_bank_3` (MX)
-Back-to-back gap       200.93 to 202.01 hard placement blockage
-Finger tables 2, 3     202.01 to 247.41 `u_finger_table_2` (MY), channel, `u_finger_table_3` (R0)
-East end               247.41 to 289.98 through-bus stage B, beside its pins
-North band             y 85 to 143.91   lanes 0 to 2 west to east, scheduler, symbol output, host
+West end               1.08 to 43.38    through-bus stage A, beside its pins
+Finger tables 0, 1     43.38 to 88.78   `u_finger_table_0` (MY), channel, `u_finger_table_1` (R0)
+Back-to-back gap       88.78 to 89.86   hard placement blockage
+Banks 0, 1             89.86 to 135.26  `u_bank_0` (R180), antenna 0 staging, `u_bank_1` (MX)
+Centre gap             135.26 to 155.26 bank grant, arbiter, handshake, clock and reset pins
+Banks 2, 3             155.26 to 200.66 `u_bank_2` (R180), antenna 1 staging, `u_bank_3` (MX)
+Back-to-back gap       200.66 to 201.74 hard placement blockage
+Finger tables 2, 3     201.74 to 247.14 `u_finger_table_2` (MY), channel, `u_finger_table_3` (R0)
+East end               247.14 to 289.44 through-bus stage B, beside its pins
+North band             y 85 to 144.18   lanes 0 to 2 west to east, scheduler, symbol output, host
 =====================  ===============  ========================================================
 
 The SRAM pins all lie on the west edge of the macro in R0. The west macro of
@@ -81,9 +80,14 @@ Rows stop 1.08 um short of every macro. Taps (TAPCELL_ASAP7_75t_R) stand every
 of the channels. The back-to-back gaps are too narrow for a tapped row and are
 blocked.
 
-The through-bus registers are placed before global placement: each stage A
-register beside its west pin and each stage B register beside its east pin,
-with their clock gates next to them. They are fixed while the rest of the logic
+The bank grant (`u_arbiter.u_grant`) is synthesized as a module of its own, so
+that its gates keep their names. After global placement they are pulled into
+the centre gap, where the spare cells of the metal-only revision will stand
+around them, and detailed placement legalizes them there.
+
+The through-bus registers are placed before global placement. Each stage A
+register stands beside its west pin and each stage B register beside its east
+pin, with their clock gates next to them. They are fixed while the rest of the logic
 is placed, so the whole cycle from stage A to stage B is spent crossing the
 block. Global placement targets a uniform density of 60%, which sets the
 density of the north band and the channels, and leaves the ends and the north
@@ -137,7 +141,7 @@ Layer  Direction   Width      VDD to VSS    Pitch        Connects to
 =====  ==========  =========  ============  ===========  ============================
 M1     horizontal  0.018 um   rails         0.54 um      M2
 M2     horizontal  0.018 um   rails         0.54 um      M5
-M5     vertical    0.12 um    0.072 um      5.4 um       M6, SRAM M4 bars
+M5     vertical    0.12 um    0.072 um      2.7 um       M6, SRAM M4 bars
 M6     horizontal  0.288 um   0.096 um      5.4 um       M7 (cut pitch 0.078 um)
 M7     vertical    0.544 um   0.48 um       10.8 um      M8
 M8     horizontal  1.6 um     1.6 um        21.6 um      M9 (cut pitch 0.114 um)
@@ -150,12 +154,40 @@ pins are M4 bars, which the core's M5 straps cross and reach through a macro
 grid of M4 to M5 vias. M8 and M9 have no resistance in the kit, so every stage
 gives them 8.4 and 8.9 mohm/um before any analysis.
 
-The limit is a static drop of 3% per rail, 21 mV of the 0.70 V typical supply.
-The current is estimated in the following table.
+The limit is a static drop of 3% per rail, 21 mV of the 0.70 V typical
+supply. The SRAMs draw 28.6 mW (8 x 3.0 + 1.0 + 3 x 1.2 mW). The standard cells
+have no workload activity yet, so the grid was sized with OpenROAD's static
+analysis (`make ir-estimate`) on the placed design, fed at the M9 straps, with
+the SRAM figures above and every input toggling at a tenth of the clock rate.
+That activity gives 207 mW in all, which is taken as an upper estimate. The
+drops for the grids tried are listed in the following table.
 
-=====================================  =============
-Item                                   Value
-=====================================  =============
-SRAMs (8 x 3.0 + 1.0 + 3 x 1.2 mW)     28.6 mW
-Standard cells (estimate)              see below
-=====================================  =============
+=====================================  ===========  ===========  ===============
+Grid                                   Worst drop   Mean drop    Worst, % of VDD
+=====================================  ===========  ===========  ===============
+M5 and M6 at 5.4 um, VDD               43.0 mV      6.6 mV       6.1%
+M5 at 2.7 um, M6 at 5.4 um, VDD        27.7 mV      5.0 mV       4.0%
+M5 at 2.7 um, M6 at 5.4 um, VSS        28.5 mV      5.3 mV       4.1%
+=====================================  ===========  ===========  ===============
+
+The worst points lie in the dense logic of the north band just above the
+finger table pairs, where the rails carry current to the nearest M5 strap.
+Halving the M5 pitch removes most of that drop. Halving the M6 pitch as well
+took a further 15% off the worst drop in a trial, but would take a quarter of
+the M6 tracks that the through-bus needs across the macro row. The grid
+therefore has M5 at 2.7 um. The drop scales with power, so this grid meets 3%
+on both rails if the block draws up to about 150 mW. Sign-off judges the drop
+at the workload's activity. If that is higher, M6 at 2.7 um is the next step.
+
+6 Scan
+======
+
+Every flop is an SDFHx1 after the floorplan, with SE on `scan_en` through a
+buffer tree. After global placement the core_clk flops are split into 15
+strips of equal count from west to east, and each strip forms one chain that
+runs north through its west half and back south through its east half. Chain
+15 holds the fabric_clk flops in the same way. No chain ends on a
+synchronizer's first stage. SDFHx1 has only QN, so each flop inverts the
+shifted data, and a chain of odd length delivers scan_in inverted at
+scan_out. The flow writes `scan_chains.txt` in its build folder with the
+length, polarity and flop order of every chain.

@@ -99,9 +99,9 @@ if {[llength $tables] != 4 || [llength $banks] != 4} {
     error "floorplan: expected 4 finger tables and 4 banks, found $tables $banks"
 }
 
-# Pins sit on the west edge in R0: the west macro of each pair is mirrored (MY)
-# so that both face the channel, and banks are also flipped (MX) so that read
-# data leaves at the top, nearest the lanes.
+# SRAM pins sit on the west edge in R0. The west macro of each pair is mirrored
+# (MY) so that both face the channel, and the banks are also flipped (MX) so
+# that read data leaves at the top, nearest the lanes.
 set end_width [expr {($core_width - 4 * $pair_width - $centre_gap - 2 * $back_gap) / 2.0}]
 set x [expr {$core_lx + $end_width}]
 set south_row {}
@@ -254,7 +254,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
         -region [edge_range bottom [list [expr {$best - 1.0}] [expr {$best + 1.0}]]]
 }
 
-# Symbols leave east of the user table, towards the lane drains; the host bus
+# Symbols leave east of the user table, towards the lane drains. The host bus
 # and the fabric clock use the gap between the lane 0 and lane 1 memories.
 set north_gaps {}
 set free_lx $core_lx

@@ -82,9 +82,41 @@ puts "global_place: [dict size $stage_flops] through-bus registers and gates bes
 # Global placement
 # ------------------------------------------------------------------------------
 
-# A uniform 60% keeps the north band routable; the macro row is not spread.
+# A uniform density of 60% keeps the north band routable.
 global_placement -timing_driven -density 0.60
 foreach name [dict keys $stage_flops] { [$block findInst $name] setPlacementStatus PLACED }
+
+# ------------------------------------------------------------------------------
+# Bank grant
+# ------------------------------------------------------------------------------
+
+# The metal-only revision rebuilds the grant from the spare cells around it, so
+# its gates are pulled into the centre gap between the bank pairs. They aim
+# 2 um inside its sides and 4 um below its mouth, which leaves room for the
+# legalizer.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {u_bank_(\d)} [$inst getName] -> bank]} {
+        dict set bank_boxes $bank [$inst getBBox]
+    }
+}
+set bank_1 [dict get $bank_boxes 1]
+set bank_2 [dict get $bank_boxes 2]
+set gap_lx [expr {[$bank_1 xMax] + 2 * $dbu}]
+set gap_ux [expr {[$bank_2 xMin] - 2 * $dbu}]
+set gap_uy [expr {[$bank_1 yMax] - 4 * $dbu}]
+set grant_cells 0
+foreach inst [$block getInsts] {
+    if {![string match u_arbiter.u_grant/* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($x, $gap_lx), $gap_ux - $width)}]
+    set y [expr {min(max($y, [$core yMin]), $gap_uy - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr grant_cells
+}
+if {!$grant_cells} { error "global_place: no bank grant cells (u_arbiter.u_grant) found" }
+puts "global_place: $grant_cells bank grant cells in the centre gap"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -30,7 +30,5 @@ report_power > $build_dir/reports/ir_power.rpt
 set_pdnsim_net_voltage -net VDD -voltage 0.70
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type STRAPS \
-        -voltage_file $build_dir/reports/ir_$net.csv > $build_dir/reports/ir_$net.rpt
-    puts [exec cat $build_dir/reports/ir_$net.rpt]
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file $build_dir/reports/ir_$net.csv
 }

@@ -115,7 +115,7 @@ dict for {chain order} $chains {
     set length [llength $order]
     set polarity [expr {$length % 2 ? "inverted" : "true"}]
     puts $listing "chain $chain $clock $length scan_in\[$chain\] scan_out\[$chain\] $polarity"
-    foreach entry $order { puts $listing [[lindex $entry 0] getName] }
+    foreach entry $order { puts $listing [string map {\\ {}} [[lindex $entry 0] getName]] }
     puts "scan_stitch: chain $chain on $clock, $length flops, $polarity at scan_out"
 }
 close $listing

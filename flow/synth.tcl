@@ -29,13 +29,17 @@ set black_boxes {}
 foreach cell [concat $macro_names ICGx1_ASAP7_75t_R] {
     lappend black_boxes --blackboxed-module $cell
 }
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$black_boxes {*}$rtl_files
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$black_boxes {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
+
+# The bank grant stays a module of its own, so that the floorplan can hold it in
+# the centre gap and the metal-only revision can find its gates.
+setattr -mod -set keep_hierarchy 1 rake_bank_grant*
 
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge

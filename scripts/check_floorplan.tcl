@@ -147,6 +147,27 @@ foreach {west east} [list [lindex $tables 1] [lindex $banks 0] [lindex $banks 3]
     if {!$covered} { fail "no hard blockage between $west and $east" }
 }
 
+# The bank grant stands in the centre gap, beside the spare cells of the
+# metal-only revision.
+set gap_lx [lindex [dict get $macros [lindex $banks 1]] 4]
+set gap_ux [lindex [dict get $macros [lindex $banks 2]] 2]
+set gap_uy [lindex [dict get $macros [lindex $banks 1]] 5]
+set grant 0
+set strays 0
+foreach inst [$block getInsts] {
+    if {![string match u_arbiter.u_grant/* [$inst getName]]} continue
+    incr grant
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $gap_lx || [um [$box xMax]] > $gap_ux || [um [$box yMax]] > $gap_uy} { incr strays }
+}
+if {!$grant} {
+    fail "no bank grant cells (u_arbiter.u_grant) found"
+} elseif {$strays} {
+    fail "$strays of $grant bank grant cells lie outside the centre gap"
+} else {
+    pass "$grant bank grant cells in the centre gap"
+}
+
 # No standard cell stands within a macro's halo.
 set halo [flow_setting flow/floorplan.tcl {^set halo\s+([0-9.]+)}]
 set intruders 0
@@ -237,7 +258,7 @@ if {!$failures} { pass "signal routing $layers" }
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# The driver behind a pin, through buffers; inverters are counted.
+# The driver behind a pin, through buffers and inverters, and the inversions.
 proc source_of {iterm} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
