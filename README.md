@@ -26,17 +26,17 @@ that involves an SRAM is an estimate.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles | bench `workload`, commit 6adef23 | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +8.2 ps placed, ideal clocks | run 004 | open until routed |
-| fabric_clk setup | 2.5 ns | positive (worst 1,044 ps slack placed) | run 004 | open until routed |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +29.9 ps placed, ideal clocks | run 004 | open until routed |
-| Port budgets and constraints | locked limits | early sign-off passes sdc, constrained, exceptions | `signoff --early`, run 004 | met before routing |
-| Outline | 2:1, long axis east-west | 289.98 x 144.99 um die | run 004 | met |
-| Utilization | 52% at the final stage | 49.0% placed | run 004 | open until routed |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -1.8 ps placed, ideal clocks (goal before freeze: -43 ps) | run 005 | open |
+| fabric_clk setup | 2.5 ns | positive placed | run 005 | open until routed |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +29.1 ps placed, ideal clocks | run 005 | open until routed |
+| Port budgets and constraints | locked limits | early sign-off passes lock, placement, sdc, constrained, exceptions | `signoff --early`, run 004 | met before routing |
+| Outline | 2:1, long axis east-west | 288.36 x 143.10 um core | run 005 | met |
+| Utilization | 52% at the final stage | 49.1% placed | run 005 | open until routed |
 | Signal routing | M1 to M7 | set in the flow | not routed yet | open |
-| SLVT share | at most 32% of cells | 0% placed | run 004 | open until routed |
-| Static IR drop | at most 3% per rail | 27.7 mV (3.9%) VDD estimate, toggle rate guessed | run 003/004 estimate | open |
+| SLVT share | at most 32% of cells | 0% placed | run 005 | open until routed |
+| Static IR drop | at most 3% per rail | 27.7 mV VDD, 28.5 mV VSS (4.0%, 4.1%) at a guessed toggle rate | runs 003, 004 (estimate) | open |
 | Spare groups | >= 2% of cell area, every cell within 25 um | not in the landed flow | | open |
-| Cell count | about 48,000 placed | 51,138 placed (49,959 synthesized) | run 004, `signoff` size | recorded |
+| Cell count | about 48,000 placed | 51,510 placed without taps (49,572 synthesized) | run 005 | recorded |
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `signoff --only coverage`, commit a626936 | met (rerun due) |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `signoff --only mutants`, commit a626936 | met |
 | Crossings and structure | every crossing listed | pass on the placed netlist | `signoff --only structure,crossings` | met before routing |
