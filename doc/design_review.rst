@@ -31,7 +31,7 @@ R1    A core reset of 16 cycles drops the through-bus beat    high      the thro
       in stage A and the 16 that arrive, and the decoder                reset, and valid is not clock-gated
       waits forever
 R2    A lane's write-back restores a record that the host     high      write-backs are read-modify-write of the lane's own    `host_race`
-      changed mid-batch (active bit, or the other half of              record; a host write to a held record wins and
+      changed mid-batch (active bit, or the other half of               record; a host write to a held record wins and
       a shared word)                                                    cancels the write-back
 R3    Memories are not reset, so after power-up about 64      high      hardware clears both tables after every core reset;    `init`, `core_reset`, gate simulation
       stray users and up to 2,044 stray fingers run                     RUN takes effect only after INIT_DONE
@@ -43,10 +43,11 @@ R5    The long code was never restarted at the frame          high      batches 
                                                                         state; inactive is a spreading-factor code
 R6    A finger's 257 chips touch 65 words, and 64 reads       medium    65 reads, about 70 cycles a finger                     `phases`, `workload` (`batch_cycles`)
       lose user chip 255
-R7    Spare groups of 600 cells reach only about 1% of the    high      about 100 groups, 1,300 cells, carried in the totals   spare coverage script (open: spare stage)
-      cell area
-R8    Write staging in the centre gap puts 2 x 138 nets on    medium    each antenna's staging in its own bank pair's          global-route congestion map (open)
-      M6 over the inner banks, 97% of the free tracks                   channel, samples pins below it
+R7    Spare groups of 600 cells reach only about 1% of the    high      about 100 groups, 1,300 cells, carried in the totals   `check_targets`; run 010 trial: 100
+      cell area                                                                                                                groups, 2.38%, farthest cell 14.7 um
+R8    Write staging in the centre gap puts 2 x 138 nets on    medium    each antenna's staging in its own bank pair's          global route of run 011: horizontal
+      M6 over the inner banks, 97% of the free tracks                   channel, samples pins below it                         overflow over the bank 0 and 1 column
+                                                                                                                               with the stock layer adjustment; open
 R9    Clock tree and repair buffers were booked at 4,000      medium    8,000 cells booked; SRAMs clocked about 30 ps early;   synthesis and placement cell counts
       cells, but need 5,400 to 11,800                                   LANES chosen on the measured count
 R10   All fingers on one bank need 133,120 bank cycles a      medium    the outcome is specified: the batch runs late, one     `one_bank`
@@ -54,8 +55,8 @@ R10   All fingers on one bank need 133,120 bank cycles a      medium    the outc
 R11   A tracking step onto a bank whose tag was cleared       medium    a run length per bank; a finger runs only on a bank    `tracking`
       300 chips earlier reads 1,024-chip-old samples                    written without a gap since word 64k - 1; a step
                                                                         onto a bank not yet valid is held back
-R12   Finger tables 2 and 3 did not fit the row, and the      low       row widths that add to 269.6 um; pin budgets of 412   floorplan check script, placed port timing
-      through-bus pin budgets ignored the uncertainty                   and 372 ps
+R12   Finger tables 2 and 3 did not fit the row, and the      low       row widths that add to 269.6 um; pin budgets of        floorplan check script, placed port timing
+      through-bus pin budgets ignored the uncertainty                   412 and 372 ps
 R13   With saturating 16-bit combining, the combined symbol   medium    the soft symbol's scale follows the spreading factor,  `workload`, `phases` (any finger order)
       depends on the finger order, which the bank-aware                 so it stays within 1,024 in magnitude and the 16-bit
       pick makes timing-dependent, so no model can match it             sum of 16 fingers never saturates and is order-free

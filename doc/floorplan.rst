@@ -47,20 +47,20 @@ two ends take up the remainder and become 42.30 um each.
 
 The regions of the core are listed west to east in the following table.
 
-=====================  ===============  ========================================================
-Region                 x (um)           Content
-=====================  ===============  ========================================================
-West end               1.08 to 43.38    through-bus stage A, beside its pins
-Finger tables 0, 1     43.38 to 88.78   `u_finger_table_0` (MY), channel, `u_finger_table_1` (R0)
-Back-to-back gap       88.78 to 89.86   hard placement blockage
-Banks 0, 1             89.86 to 135.26  `u_bank_0` (R180), antenna 0 staging, `u_bank_1` (MX)
-Centre gap             135.26 to 155.26 bank grant, arbiter, handshake, clock and reset pins
-Banks 2, 3             155.26 to 200.66 `u_bank_2` (R180), antenna 1 staging, `u_bank_3` (MX)
-Back-to-back gap       200.66 to 201.74 hard placement blockage
-Finger tables 2, 3     201.74 to 247.14 `u_finger_table_2` (MY), channel, `u_finger_table_3` (R0)
-East end               247.14 to 289.44 through-bus stage B, beside its pins
-North band             y 85 to 144.18   lanes 0 to 2 west to east, scheduler, symbol output, host
-=====================  ===============  ========================================================
+=====================  ================  ========================================================
+Region                 x (um)            Content
+=====================  ================  ========================================================
+West end               1.08 to 43.38     through-bus stage A, beside its pins
+Finger tables 0, 1     43.38 to 88.78    `u_finger_table_0` (MY), channel, `u_finger_table_1` (R0)
+Back-to-back gap       88.78 to 89.86    hard placement blockage
+Banks 0, 1             89.86 to 135.26   `u_bank_0` (R180), antenna 0 staging, `u_bank_1` (MX)
+Centre gap             135.26 to 155.26  bank grant, arbiter, handshake, clock and reset pins
+Banks 2, 3             155.26 to 200.66  `u_bank_2` (R180), antenna 1 staging, `u_bank_3` (MX)
+Back-to-back gap       200.66 to 201.74  hard placement blockage
+Finger tables 2, 3     201.74 to 247.14  `u_finger_table_2` (MY), channel, `u_finger_table_3` (R0)
+East end               247.14 to 289.44  through-bus stage B, beside its pins
+North band             y 85 to 144.18    lanes 0 to 2 west to east, scheduler, symbol output, host
+=====================  ================  ========================================================
 
 The SRAM pins all lie on the west edge of the macro in R0. The west macro of
 each pair is therefore mirrored (MY), so that both face the channel, and the

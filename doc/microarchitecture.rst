@@ -105,7 +105,8 @@ Port                           Dir   Function
 `stream_first[LANES][11:0]`    in    absolute index of the first word
 `stream_busy[LANES]`           out   generator still has words to request
 `stream_banks[LANES][3:0]`     out   one-hot bank of each busy generator, zero when idle
-`bank_ce[3:0]`, `bank_we[3:0]` out   to the stream bank wrappers
+`bank_ce[3:0]`                 out   to the stream bank wrappers
+`bank_we[3:0]`                 out
 `bank_addr[3:0][7:0]`          out
 `grant_valid[LANES]`           out   a word was granted to the lane this cycle
 `grant_bank[LANES][1:0]`       out

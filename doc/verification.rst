@@ -79,9 +79,9 @@ Script                                 Checks                                   
 `scripts/xcheck.sh`                    four-state Icarus simulation of the synthesized   a netlist copy with the reset input of `sym_tvalid`'s
                                        netlist: no control output unknown after reset    flop cut; it first found `sym_tlast` unknown, which
                                                                                          the RTL then fixed
-`scripts/scan_shift.sh`                a pattern shifted through all 16 chains at 10 ns, a netlist copy with one flop bypassed in chain 3
-                                       length and polarity of each chain, every flop
-                                       in exactly one chain
+`scripts/scan_shift.sh`                a pattern shifted through all 16 chains at        a netlist copy with one flop bypassed in chain 3
+                                       10 ns, length and polarity of each chain, every
+                                       flop in exactly one chain
 `scripts/check_targets.tcl`            utilization, SLVT share, spare area and           a copy with LVT cells swapped to SLVT (47.9%), an
                                        coverage, clock insertion and skew over all       SDC without `fabric_clk`
                                        sinks

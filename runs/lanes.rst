@@ -2,9 +2,9 @@
 .. lanes.rst    Choice of LANES from the workload and the cell count
 .. ==============================================================================
 
-==========================
+==============================
 LANES chosen from the workload
-==========================
+==============================
 
 LANES is set to the value whose placed cell count comes nearest 48,000 among
 the values whose workload meets the batch period of 76,800 cycles.
