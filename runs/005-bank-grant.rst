@@ -58,3 +58,13 @@ detailed placement, 19.5 minutes in all.
 
 `signoff run --early` was not repeated on this database. It passed on the
 run 004 database with the same constraints.
+
+The layout picture (`runs/waggan_rake_place.png`) shows the macro row as
+planned, west to east finger tables 0 and 1, banks 0 to 3 and finger tables 2
+and 3, with the channels filled by the write staging and the read muxes. The
+logic forms one dense cloud over the north band from about x = 40 to 225 um,
+and the two ends and the north-east corner beyond lane 2's memory are nearly
+empty. The ends hold only the through-bus stages beside their pins, as planned,
+but the empty north-east corner shows that lane 2 sits west of its own
+combining memory. The congestion map of global placement was not drawn; the
+global route of run 011 is where congestion was judged.
