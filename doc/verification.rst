@@ -88,3 +88,27 @@ Script                                 Checks                                   
 `scripts/check_floorplan.tcl`          utilization, keep-outs, pin sides, macro          a copy with `thru_in_data[0]` moved to the north
                                        orientation, chains, routing layers               edge
 =====================================  ================================================  ===================================================
+
+4 Surviving mutants
+===================
+
+The mutant draw of the sign-off command meets both bars (30 of 30 over all
+modules, one proved equivalent, and 16 of 20 in control logic). Four control
+mutants survive, and each is listed here with what it changes.
+
+=========  =======================================================  ====================================================
+Mutant     Change                                                   State
+=========  =======================================================  ====================================================
+91, 97     a lane's finger registers also load on scan read         no port difference found by reasoning: every value is
+           returns while it waits for the finger's own record       reloaded before use; not proved (the tool's proof
+                                                                    timed out)
+103        a host table access is repeated, and a stray read's      would break the atomic record read only when a lane
+           answer reloads the high-half holding register            writes back the record within about 3 cycles of the
+                                                                    host's low-half read; no test reaches that window
+105        two lanes' user write-backs granted in one cycle both    no test found that makes two final write-backs meet
+           win                                                      in one cycle; a 64-user run over 3 batches did not
+=========  =======================================================  ====================================================
+
+Survivors 12 and 15 (the crossing's idle handshake) were caught by a new part
+of the `fabric_reset` run: a record write held by the table clear is cut by a
+fabric reset, and the write and the next transfer must both take effect.

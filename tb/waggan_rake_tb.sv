@@ -1684,6 +1684,48 @@ module waggan_rake_tb;
     feed_gap = 1;
     wait_chips(1270);
     expect_batches(2, 300);
+
+    // The table clear after a core reset holds a record write in the core
+    // half for up to 256 core cycles. A fabric reset cuts its transfer, and
+    // a write in the first cycle after must wait for that half, then run.
+    feed_limit = 0;
+    core_rst_n = 0;
+    while (!core_in_reset())
+      @(negedge core_clk);
+    fabric_cycles(5);
+    core_rst_n = 1;
+    wait_core_side_ready();
+    reg_write(user_address(12), 32'h2468_ACE0);
+    @(negedge fabric_clk);
+    fork
+      begin
+        ahb_post(1, user_address(12) + 16'd4, 32'h1357_9BDF);
+        ahb_wait(rdata, error, aborted);
+      end
+      begin
+        while (!data_phase)
+          @(negedge fabric_clk);
+        fabric_cycles(10);
+        fabric_rst_n = 0;
+      end
+    join
+    if (!aborted)
+      fail("record write during the table clear completed before the fabric reset");
+    ahb_hsel   = 0;
+    ahb_htrans = 2'b00;
+    fabric_cycles(16);
+    if ($realtime > core_reset_exit_time + (CLEAR_CYCLES - 40) * core_period)
+      fail("fabric reset ended too late to meet the record write still waiting");
+
+    fabric_rst_n = 1;
+    @(posedge fabric_clk);
+    @(posedge fabric_clk);
+    ahb_post(1, ADDR_PILOT, 32'h0000_02A5);
+    ahb_wait(rdata, error, aborted);
+    if (error || aborted)
+      fail("write after a fabric reset that cut a waiting record write not served");
+    reg_expect(ADDR_PILOT, 32'h0000_02A5, "PILOT written while the cut record write waited");
+    record_expect(user_address(12), 64'h1357_9BDF_2468_ACE0, "record write cut on the AHB side by a fabric reset");
   endtask
 
   // ============================================================================
