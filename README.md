@@ -38,7 +38,7 @@ that involves an SRAM is an estimate.
 | Spare groups | >= 2% of cell area, every cell within 25 um | not in the landed flow | | open |
 | Cell count | about 48,000 placed | 51,510 placed without taps (49,572 synthesized) | run 005 | recorded |
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `signoff --only coverage`, commit a626936 | met (rerun due) |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `signoff --only mutants`, commit a626936 | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20; four survivors listed in `doc/verification.rst` | `signoff --only mutants` on the bench of this commit's parent | met |
 | Crossings and structure | every crossing listed | pass on the placed netlist | `signoff --only structure,crossings` | met before routing |
 
 
