@@ -21,8 +21,10 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 002    3005bac, fb4c725    detailed place   +3.0      0         +29.9      --        --         54,835    7,813
 003    as 002              grid estimate    --        --        --         --        --         --        --
 004    6adef23, working    detailed place   +8.2      0         +29.9      --        --         51,138    7,710
-005    6adef23, this       detailed place   -1.8      -3.0      +29.1      --        --         51,510    7,753
+005    6adef23, 47f9e69    detailed place   -1.8      -3.0      +29.1      --        --         51,510    7,753
+006    47f9e69, clean      detailed place   -1.8      -3.0      +29.1      --        --         51,510    7,753
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
-Cells exclude taps. Run 005 is the flow as committed with the bank grant held
-in the centre gap and the M5 straps at 2.7 um; its record gives the commit.
+Cells exclude taps. Run 005 is the flow with the bank grant held in the
+centre gap and the M5 straps at 2.7 um, and run 006 repeats it from a clean
+checkout of that commit through the landing checks.
