@@ -39,8 +39,8 @@ xcheck: build/$(DESIGN)/1_synth.v
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
--include flow/backend.mk
--include flow/checks.mk
+include flow/backend.mk
+include flow/checks.mk
 
 early: build/$(DESIGN)/4_place.odb
 	signoff run $(CONFIG) --early build/$(DESIGN)/4_place.odb --out build/signoff/early
@@ -49,8 +49,9 @@ early: build/$(DESIGN)/4_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+signoff: signoff-inputs
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) scan-shift check-targets STAGE=6_final
 
 ci:
 	bash .ci/run

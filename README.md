@@ -37,7 +37,7 @@ that involves an SRAM is an estimate.
 | Static IR drop | at most 3% per rail | 27.7 mV VDD, 28.5 mV VSS (4.0%, 4.1%) at a guessed toggle rate | runs 003, 004 (estimate) | open |
 | Spare groups | >= 2% of cell area, every cell within 25 um | not in the landed flow | | open |
 | Cell count | about 48,000 placed | 51,510 placed without taps (49,572 synthesized) | run 005 | recorded |
-| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `signoff --only coverage`, commit a626936 | met (rerun due) |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | `signoff --only coverage`, commit 6bd5cd4 | met |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20; four survivors listed in `doc/verification.rst` | `signoff --only mutants` on the bench of this commit's parent | met |
 | Crossings and structure | every crossing listed | pass on the placed netlist | `signoff --only structure,crossings` | met before routing |
 
@@ -51,11 +51,22 @@ and `shift`; the flow through detailed placement with scan stitched; the
 early sign-off run on the placed database; the own checks for the floorplan,
 the scan chains and the four-state simulation.
 
+The landing checks (`make check`) pass from a clean checkout in about 33
+minutes (run 006, commit 47f9e69) and repeat the placed figures exactly.
+
 Open, and not signed off: the clock tree, spare cells, routing, GDS and the
-hand-off views; the whole `signoff` run in both modes; static IR drop, for
+hand-off views, whose scripts are in the repository but have not yet run
+through (runs 010 and 011 reached a tree with setup +5.7 ps and hold met at SS
+and FF, and a global route with no overflow, on the run 004 placement; the
+first detailed route was still in its optimization iterations, at 25,870
+violations after the initial pass, when this was written); the whole
+`signoff` run in both modes; static IR drop, for
 which the placed estimate of run 003 misses 3% at a guessed toggle rate; gate
 simulation, equivalence and timing with parasitics, which need the final
-netlist; the B0 revision. The RTL is not frozen yet.
+netlist; the B0 revision. The RTL is not frozen yet. The worst placed path
+runs from the `smp_tvalid` pin into the write staging (-1.8 ps), and a
+register on `smp_tvalid` ahead of its fanout in the ingress is the planned RTL
+change.
 
 ## Using the repository
 
