@@ -1,0 +1,37 @@
+# ==============================================================================
+# final.tcl    Final database, DEF, netlist and extracted timing
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+load_design $build_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database and DEF are written
+# before it.
+set physical_only [physical_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5 TAPCELL}]
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_sdc     -no_timestamp $build_dir/6_final.sdc
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+
+report_tree final
+report_corners final
+report_area final
