@@ -22,7 +22,10 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 # The routing layers are M2 to M7, as set for every stage.
-detailed_route -output_drc $report_dir/drt_violations.rpt -save_guide_updates -verbose 1
+# The run stops after 30 iterations, so that rules it cannot meet end it in
+# bounded time with the markers left in the report.
+detailed_route -output_drc $report_dir/drt_violations.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter 30
 
 write_db $build_dir/5_2_route.odb
 

@@ -7,46 +7,65 @@ load_design $build_dir/5_cts.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# M7 pins
+# Pin shapes
 # ------------------------------------------------------------------------------
 
-# M7 allows widths of 32 nm and 160 nm and up, so the router finds no access
-# to a pin of 48 nm there. Each such pin is redrawn 32 nm wide on its track
-# and 72 nm deep, which meets the layer's minimum area.
-set tech      [ord::get_db_tech]
-set die       [$block getDieArea]
-set dbu       [$block getDbUnitsPerMicron]
-set m7_offset [expr {round(0.016 * $dbu)}]
-set m7_pitch  [expr {round(0.064 * $dbu)}]
-set m7_half   [expr {round(0.016 * $dbu)}]
-set m7_depth  [expr {round(0.072 * $dbu)}]
+# M4 to M7 allow only the widths of their width tables (24 or 32 nm, then
+# about 100 nm steps), so a wire joining a square pin of 48 nm breaks the
+# rules and the router finds no access to it on M7. Each such pin is redrawn
+# at the layer's width on its nearest track, deep enough for the minimum area.
+# Layer: direction, width, track offset, track pitch, depth (um).
+set pin_layers {
+    M4 {horizontal 0.024 0.012 0.048 0.096}
+    M5 {vertical   0.024 0.012 0.048 0.096}
+    M6 {horizontal 0.032 0.016 0.064 0.072}
+    M7 {vertical   0.032 0.016 0.064 0.072}
+}
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 set redrawn 0
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            if {[$layer getName] ne "M7" || [$box getDX] == 2 * $m7_half} continue
+        set box   [lindex [$bpin getBoxes] 0]
+        set layer [$box getTechLayer]
+        set name  [$layer getName]
+        if {![dict exists $pin_layers $name]} continue
+        lassign [dict get $pin_layers $name] direction width offset pitch depth
+        lassign [lmap value [list $width $offset $pitch $depth] { expr {round($value * $dbu)} }] \
+            width offset pitch depth
+        set across [expr {$direction eq "horizontal" ? [$box getDY] : [$box getDX]}]
+        if {$across == $width} continue
+
+        # Track and edge of the pin
+        if {$direction eq "horizontal"} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
             set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            set track  [expr {$m7_offset + round(double($centre - $m7_offset) / $m7_pitch) * $m7_pitch}]
-            if {[$box yMin] == [$die yMin]} {
-                set y_range [list [$die yMin] [expr {[$die yMin] + $m7_depth}]]
-            } elseif {[$box yMax] == [$die yMax]} {
-                set y_range [list [expr {[$die yMax] - $m7_depth}] [$die yMax]]
-            } else {
-                error "global_route: M7 pin [$bterm getName] is not on the north or south edge"
-            }
-            set status [$bpin getPlacementStatus]
-            odb::dbBPin_destroy $bpin
-            set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $layer [expr {$track - $m7_half}] [lindex $y_range 0] \
-                [expr {$track + $m7_half}] [lindex $y_range 1]
-            $bpin setPlacementStatus $status
-            incr redrawn
-            break
         }
+        set track [expr {$offset + round(double($centre - $offset) / $pitch) * $pitch}]
+        set low   [expr {$track - $width / 2}]
+        set high  [expr {$track + $width / 2}]
+        if {$direction eq "horizontal" && [$box xMin] == [$die xMin]} {
+            set shape [list [$die xMin] $low [expr {[$die xMin] + $depth}] $high]
+        } elseif {$direction eq "horizontal" && [$box xMax] == [$die xMax]} {
+            set shape [list [expr {[$die xMax] - $depth}] $low [$die xMax] $high]
+        } elseif {$direction eq "vertical" && [$box yMin] == [$die yMin]} {
+            set shape [list $low [$die yMin] $high [expr {[$die yMin] + $depth}]]
+        } elseif {$direction eq "vertical" && [$box yMax] == [$die yMax]} {
+            set shape [list $low [expr {[$die yMax] - $depth}] $high [$die yMax]]
+        } else {
+            error "global_route: pin [$bterm getName] on $name is not on an edge its layer can leave"
+        }
+
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$shape
+        $bpin setPlacementStatus $status
+        incr redrawn
     }
 }
-puts "global_route: $redrawn M7 pins redrawn at 32 nm"
+puts "global_route: $redrawn pins redrawn at their layer's width"
 
 # ------------------------------------------------------------------------------
 # Global routing

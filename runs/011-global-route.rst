@@ -87,5 +87,5 @@ the stage checks.
 
 The floorplan draws the M7 pins of `smp_tdata` (the odd bits) 48 nm wide. M7
 allows 32 nm and 160 nm and up, so the detailed router's pin access failed on
-all 64 of them (DRT-0074). The stage redraws them 32 nm wide on their track
-before routing. The floorplan is the right place for that.
+all 64 of them (DRT-0074). The stage redraws them at the layer's width on
+their track before routing, and since run 012 the pins on M4 to M6 as well.

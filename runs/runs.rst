@@ -25,10 +25,13 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 006    47f9e69, clean      detailed place   -1.8      -3.0      +29.1      --        --         51,510    7,753
 010    as 004, back end    clock tree       +5.7      0         +8.6 FF    --        --         58,546    8,478
 011    as 010              global route     +5.0      0         +9.7 FF    0         --         58,825    8,499
+012    as 010              detail route     --        --        --         0         9,080      58,825    8,499
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
-Runs 010 and 011 are the back-end stages (spares, clock tree with SRAM clock
-taps, global route with repair) on the run 004 placement; hold there is the
-worst at FF with the built tree. Cells exclude taps. Run 005 is the flow with the bank grant held in the
-centre gap and the M5 straps at 2.7 um, and run 006 repeats it from a clean
-checkout of that commit through the landing checks.
+Runs 010 to 012 are the back-end stages (spares, clock tree with SRAM clock
+taps, global route with repair, detailed route) on the run 004 placement.
+Their hold is the worst at FF with the built tree, and the DRC count of run
+012 is the router's markers when it was stopped after three iterations. Cells
+exclude taps. Run 005 is the flow with the bank grant held in the centre gap
+and the M5 straps at 2.7 um, and run 006 repeats it from a clean checkout of
+that commit through the landing checks.
