@@ -58,8 +58,9 @@ Open, and not signed off: the clock tree, spare cells, routing, GDS and the
 hand-off views, whose scripts are in the repository but have not yet run
 through (runs 010 and 011 reached a tree with setup +5.7 ps and hold met at SS
 and FF, and a global route with no overflow, on the run 004 placement; the
-first detailed route was still in its optimization iterations, at 25,870
-violations after the initial pass, when this was written); the whole
+first detailed route was stopped at 9,080 markers after three iterations,
+most likely from port pins drawn wider than M4 to M7 allow, which global route
+now redraws; run 012); the whole
 `signoff` run in both modes; static IR drop, for
 which the placed estimate of run 003 misses 3% at a guessed toggle rate; gate
 simulation, equivalence and timing with parasitics, which need the final
