@@ -140,6 +140,11 @@ Address   Name         Access  Fields
 0x0018    PILOT        RW      [9:0] pilot bit of each slot position
 0x001C    BANKS        RO      [3:0] bank run length at least 193 now;
                                [19:8] index of the newest written word slot
+0x0020    BATCH        RO      [7:0] NUMBER of the last batch started, counted
+                               modulo 256 from 0 at core reset (the first batch is 1);
+                               [19:8] index of its first word slot
+0x0024    START        RW      [7:0] number of the batch in which users activated
+                               while RUN is set begin
 0x1000    USER         RW      128 user records, record u at 0x1000 + 8u
 0x4000    FINGER       RW      2,048 finger records, record r = 16u + k at 0x4000 + 8r
 ========  ===========  ======  ========================================================
@@ -168,9 +173,35 @@ A 64-bit record is reached through two word addresses, the low half (bits
 - A read of the high half returns the holding register without a table access,
   that is, the high half of the record whose low half was read last.
 
-Table accesses made while INIT_DONE is clear wait until the table clear ends.
+Table accesses made while INIT_DONE is clear wait until the table clear ends,
+with `ahb_hreadyout` low, and are then served. A core reset during the wait
+ends the transfer with ERROR. Register accesses are not held.
 A host write of a finger record with ACT set also sets the tag of its bank,
 2 ANT + (DELAY mod 2).
+
+4.4 User updates
+----------------
+
+Every user record write is a read-modify-write of the table word, and what it
+changes depends on the stored SF field.
+
+- A write to a user whose stored SF is 0 (an inactive user) stores the whole
+  record. If RUN is set at that time, the user is held back until batch START
+  begins and runs first in that batch. The code state written must therefore
+  be the one for the user's position in batch START. Written while RUN is
+  clear, the user runs from the first batch.
+- A write to a user whose stored SF is not 0 (a live user) changes SF and
+  PILOT only. POS, X and Y keep their stored values, so the code advance of a
+  batch in progress is never lost. The new SF and PILOT take effect at the
+  user's next dispatch, which is in the running batch if the scheduler has not
+  reached the user yet, and otherwise in the next batch.
+- A lane's write-back changes POS, X and Y only, and keeps the stored SF and
+  PILOT.
+
+To give a live user new code state, software first writes SF 0, waits for a
+BATCH_DONE, and then writes the whole record with the START batch set. A user
+held back for batch START is passed over by every earlier batch, so START must
+name a batch that has not started yet, or the user waits 256 batches.
 
 5 Requests that meet
 ====================
@@ -181,7 +212,14 @@ in the following table.
 =================================================  =====================================================================
 Requests                                           Outcome
 =================================================  =====================================================================
-Host write to a user record that a lane holds      host value stored; the lane's write-back of that record is dropped
+Host write to a live user record that a lane       host SF and PILOT stored; the lane's write-back stores POS, X and Y
+holds
+Host write to an inactive user record that a       whole host record stored; the lane's write-back of that record is dropped
+lane holds (SF 0 written during the hold)
+Host activation of a user and the start of batch   the user runs in that batch
+START in one cycle
+Lane tag set at user start and a TAGS clear in     set wins
+one cycle
 Host write to a finger record that a lane holds    host value stored; the lane's write-back of that record is dropped
 Host write to the other half of a finger word      both kept; the lane's write-back reads the word again
 that a lane holds
@@ -212,8 +250,8 @@ Port                During core reset                                          D
 `sym_tlast`,
 `sym_tuser`
 `thru_out_*`        unaffected: two-cycle delay of `thru_in_*`                 unaffected
-`ahb_hreadyout`     transfers end with ERROR                                   high; no transfer is taken
-`ahb_hresp`         ERROR for every transfer                                   low
+`ahb_hreadyout`     transfers end with ERROR                                   high when idle; a transfer ends with ERROR
+`ahb_hresp`         ERROR for every transfer                                   ERROR for every transfer
 `ahb_hrdata`        undefined                                                  undefined
 `irq`               low within four `fabric_clk` cycles                        low
 ==================  =========================================================  ==========================================================
@@ -225,7 +263,10 @@ been written continuously again, and restarts the chip and word counts at 0.
 The slot tags are cleared. A fabric reset clears the AHB front end and the
 fabric half of the crossing. A table or register access that the core side
 has already started completes there: a write takes effect and read data is
-discarded. After a fabric reset ends, a transfer may start in the first `fabric_clk`
-cycle and is served normally. After a core reset ends, a transfer that starts
+discarded. The AHB front end leaves reset two `fabric_clk` cycles after
+`fabric_rst_n` rises, through its synchronizer. A transfer that starts before
+that, in the first or second cycle after the reset ends, is answered with ERROR
+by a response stage that no reset clears, and later transfers are served
+normally. No transfer is ever completed OKAY without being carried out. After a core reset ends, a transfer that starts
 before the AHB side sees the core out of reset ends with ERROR. Later register
 accesses complete at once, and table accesses wait for the table clear.

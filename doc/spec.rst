@@ -132,8 +132,12 @@ cycle for all four banks. A bank write always wins the bank over lane reads.
 
 The slot tag buffer holds one bit per bank. A bank whose tag is clear is not
 written. A tag is set by a host write that stores an active finger record on
-that bank, and by a tracking step that is held back because its new bank is
-not valid (section 5.7). A tag is cleared only by software.
+that bank, by a lane that starts a user, for the bank of every active finger
+record it reads, whether that bank is valid or not, and by a tracking step that
+is held back because its new bank is not valid (section 5.7). A tag is cleared
+only by software, and a set in the same cycle wins. A finger whose tag was
+cleared by mistake is therefore skipped for at most the batches its bank needs
+to become valid again, and is never left without writes.
 
 Each bank keeps a run length, the number of consecutive word slots in which it
 was written, saturating at 511. A slot with the tag clear sets it to 0. A core

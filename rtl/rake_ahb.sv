@@ -51,6 +51,7 @@ module rake_ahb (
   // Address phase decode
   assign take   = hsel & htrans[1] & hready;
   assign mapped = (haddr[15:5] == 11'h000)
+                | (haddr[15:3] == 13'h0004)
                 | (haddr[15:10] == 6'b000100)
                 | (haddr[15:14] == 2'b01);
   assign accept = mapped & (hsize == 3'b010) & (haddr[1:0] == 2'b00) & core_ready;
@@ -125,8 +126,25 @@ module rake_ahb (
     end
   end
 
-  // Response, forced idle during reset
-  assign hreadyout = (state == STATE_IDLE) | (state == STATE_ERROR_LAST) | rst;
-  assign hresp     = ((state == STATE_ERROR_FIRST) | (state == STATE_ERROR_LAST)) & ~rst;
+  // Reset response
+  // The front end leaves reset two cycles after fabric_rst_n rises, and a
+  // manager may start a transfer in that time. These flops answer it with ERROR
+  // rather than let it end OKAY unseen, so no reset may clear them.
+  logic reset_take;
+  logic reset_error_first;
+  logic reset_error_last;
+
+  assign reset_take = take & rst;
+
+  always_ff @(posedge clk) begin
+    reset_error_first <= reset_take;
+    reset_error_last  <= reset_error_first;
+  end
+
+  // Response
+  assign hreadyout = ~reset_error_first
+                   & ((state == STATE_IDLE) | (state == STATE_ERROR_LAST) | rst | reset_error_last);
+  assign hresp     = reset_error_first | reset_error_last
+                   | (((state == STATE_ERROR_FIRST) | (state == STATE_ERROR_LAST)) & ~rst);
 
 endmodule

@@ -219,6 +219,7 @@ module rake_lane
   logic signed [14:0] late_scaled [2];
   logic               weigh_issue;
   logic [3:0]         weigh_stage;
+  logic               scan_active;
   logic signed [16:0] operand_a [2];
   logic [7:0]         digit_one [2];
   logic [7:0]         digit_two [2];
@@ -494,11 +495,16 @@ module rake_lane
     step_clears = step_enabled & (step_down | step_up) & ~step_held;
   end
 
+  // Every active finger's bank is tagged again at user start, so that a tag
+  // cleared by software while the bank still has fingers is set once more.
+  assign scan_active = (state == SCAN) & rec_rvalid & rec_rdata[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_set <= 4'd0;
     end else begin
-      tag_set <= (tail_decide & step_held) ? 4'(1 << stepped_bank) : 4'd0;
+      tag_set <= ((tail_decide & step_held) ? 4'(1 << stepped_bank) : 4'd0)
+               | (scan_active ? 4'(1 << {rec_rdata[1], rec_rdata[2]}) : 4'd0);
     end
   end
 

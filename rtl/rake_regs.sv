@@ -21,6 +21,7 @@ module rake_regs (
   output logic        cfg_run,
   output logic [17:0] cfg_threshold,
   output logic [9:0]  cfg_pilot,
+  output logic [7:0]  cfg_start,
   output logic [3:0]  tag_clear,
   output logic        irq_core,
   input  logic        init_done,
@@ -29,6 +30,8 @@ module rake_regs (
   input  logic [3:0]  tags,
   input  logic [3:0]  run_valid,
   input  logic [11:0] newest_word,
+  input  logic [7:0]  batch_number,
+  input  logic [11:0] batch_word_base,
 
   // Host table port
   output logic        host_req,
@@ -42,7 +45,7 @@ module rake_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5752_0A00;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     REG_ID,
     REG_CONTROL,
     REG_STATUS,
@@ -50,7 +53,9 @@ module rake_regs (
     REG_TAGS,
     REG_TRACKING,
     REG_PILOT,
-    REG_BANKS
+    REG_BANKS,
+    REG_BATCH,
+    REG_START
   } reg_select_t;
 
   reg_select_t select;
@@ -70,7 +75,7 @@ module rake_regs (
   // Address decode
   // Only mapped addresses arrive here, so bits 14 and 12 tell the two tables
   // from the register page.
-  assign select       = reg_select_t'(reg_addr[4:2]);
+  assign select       = reg_select_t'(reg_addr[5:2]);
   assign table_access = reg_addr[14] | reg_addr[12];
   assign high_half    = reg_addr[2];
 
@@ -91,6 +96,7 @@ module rake_regs (
       batch_done_enable <= 1'b0;
       cfg_threshold     <= '0;
       cfg_pilot         <= '0;
+      cfg_start         <= '0;
     end else if (reg_write_strobe) begin
       unique case (select)
         REG_CONTROL: begin
@@ -105,6 +111,9 @@ module rake_regs (
         end
         REG_PILOT: begin
           cfg_pilot <= reg_wdata[9:0];
+        end
+        REG_START: begin
+          cfg_start <= reg_wdata[7:0];
         end
         default: begin
         end
@@ -167,6 +176,9 @@ module rake_regs (
       REG_TRACKING:   register_rdata = {14'b0, cfg_threshold};
       REG_PILOT:      register_rdata = {22'b0, cfg_pilot};
       REG_BANKS:      register_rdata = {12'b0, newest_word, 4'b0, run_valid};
+      REG_BATCH:      register_rdata = {12'b0, batch_word_base, batch_number};
+      REG_START:      register_rdata = {24'b0, cfg_start};
+      default:        register_rdata = '0;
     endcase
   end
 

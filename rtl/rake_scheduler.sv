@@ -14,6 +14,8 @@ module rake_scheduler #(
     input  logic [3:0]             gap,
 
     input  logic                   cfg_run,
+    input  logic [7:0]             cfg_start,
+    output logic [7:0]             batch_number,
     output logic                   init_done,
     output logic                   tick_lost,
     output logic                   batch_done,
@@ -163,6 +165,7 @@ module rake_scheduler #(
   logic             dispatch_win;
   logic             dispatch_in_flight;
   logic [LANES-1:0] free_pick;
+  logic             user_held;
   logic [63:0]      user_data;
 
   // A user is fetched only once a lane is free, so the offer cycle always finds one.
@@ -181,7 +184,7 @@ module rake_scheduler #(
     end
   end
 
-  assign user_assign = {LANES{(state == DISPATCH_OFFER) & (user_data[2:0] != 3'd0)}} & free_pick;
+  assign user_assign = {LANES{(state == DISPATCH_OFFER) & (user_data[2:0] != 3'd0) & ~user_held}} & free_pick;
   assign user_index  = pointer;
   assign user_record = user_data;
 
@@ -314,6 +317,12 @@ module rake_scheduler #(
   // User table port
   // ----------------------------------------------------------------------------
 
+  // Every write is a read-modify-write over three cycles (read, read register,
+  // write), so that a lane write-back keeps the host's SF and PILOT and a host
+  // write to a live user keeps the code state. Configuration fields are SF
+  // [2:0] and PILOT [13:11], the code state is POS [10:3], X and Y [63:14].
+  localparam logic [63:0] CONFIG_FIELDS = 64'h0000_0000_0000_3807;
+
   logic [LANES-1:0] user_winner;
   logic             host_win;
   logic [6:0]       winner_addr;
@@ -321,7 +330,18 @@ module rake_scheduler #(
   logic             dispatch_owner;
   logic             host_owner;
   logic [6:0]       access_addr;
-  logic [LANES-1:0] lane_store;
+  logic             user_rmw;
+  logic             user_closed;
+  logic             merge_wait;
+  logic             merge_write;
+  logic             merge_host;
+  logic [LANES-1:0] merge_lane;
+  logic [63:0]      merge_data;
+  logic [63:0]      merge_mask;
+  logic             stored_live;
+  logic             host_full_write;
+  logic             lane_store;
+  logic [63:0]      write_data;
 
   // Lanes only write the user table, as they receive the record at dispatch.
   // Lane writes come first, then the dispatch read, then the host. The host is kept
@@ -329,7 +349,7 @@ module rake_scheduler #(
   always_comb begin
     logic found;
     user_winner = '0;
-    found       = clear;
+    found       = clear | user_closed;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!found && rec_req[lane] && rec_user[lane] && !user_owner[lane]) begin
         user_winner[lane] = 1'b1;
@@ -353,40 +373,100 @@ module rake_scheduler #(
       user_owner     <= '0;
       dispatch_owner <= 1'b0;
       host_owner     <= 1'b0;
+      merge_wait     <= 1'b0;
+      merge_write    <= 1'b0;
     end else begin
       user_owner     <= user_winner;
       dispatch_owner <= dispatch_win;
       host_owner     <= host_win;
+      merge_wait     <= user_rmw;
+      merge_write    <= merge_wait;
+    end
+  end
+
+  assign user_rmw    = |user_owner | (host_owner & host_write);
+  assign user_closed = user_rmw | merge_wait;
+
+  // Held through a write's closed cycles
+  always_ff @(posedge clk) begin
+    if (!user_closed) begin
+      access_addr <= winner_addr;
+    end
+  end
+
+  // New fields of a write, taken in its read cycle
+  always_comb begin
+    write_data = {64{host_owner}} & host_wdata;
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_data = write_data | ({64{user_owner[lane]}} & rec_wdata[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
-    access_addr <= winner_addr;
-  end
-
-  // A lane's user write-back after a host write to that record is not stored.
-  assign lane_store = user_owner & ~user_cancel;
-
-  always_comb begin
-    user_wdata = {64{host_owner}} & host_wdata;
-    for (int lane = 0; lane < LANES; lane++) begin
-      user_wdata = user_wdata | ({64{user_owner[lane]}} & rec_wdata[lane]);
+    if (user_rmw) begin
+      merge_host <= host_owner;
+      merge_lane <= user_owner;
+      merge_data <= write_data;
     end
   end
-
-  assign user_ce   = clear | |lane_store | dispatch_owner | host_owner;
-  assign user_we   = clear | |lane_store | (host_owner & host_write);
-  assign user_addr = clear ? clear_addr[6:0] : access_addr;
-
-  assign port_grant[USER_PORT] = user_owner;
-  assign host_start[USER_PORT] = host_win;
-  assign host_grant[USER_PORT] = host_owner;
 
   always_ff @(posedge clk) begin
     user_data <= user_rdata;
   end
 
-  assign port_data[USER_PORT] = user_data;
+  // A host write to an inactive user stores the whole record and drops the
+  // write-back of a lane that holds it. A lane's write-back of a record that the
+  // host stored whole during the hold is not stored.
+  assign stored_live     = user_data[2:0] != 3'd0;
+  assign host_full_write = merge_write & merge_host & ~stored_live;
+  assign lane_store      = |(merge_lane & ~user_cancel);
+  assign merge_mask      = merge_host ? (stored_live ? CONFIG_FIELDS : '1) : ~CONFIG_FIELDS;
+
+  // The table clear writes zero.
+  assign user_wdata = {64{~clear}} & ((merge_mask & merge_data) | (~merge_mask & user_data));
+  assign user_ce    = clear | user_rmw | dispatch_owner | (host_owner & ~host_write)
+                    | (merge_write & (merge_host | lane_store));
+  assign user_we    = clear | (merge_write & (merge_host | lane_store));
+  assign user_addr  = clear ? clear_addr[6:0] : access_addr;
+
+  assign port_grant[USER_PORT] = user_owner;
+  assign host_start[USER_PORT] = host_win;
+  assign host_grant[USER_PORT] = host_owner;
+  assign port_data[USER_PORT]  = user_data;
+
+  // ----------------------------------------------------------------------------
+  // Activation at a named batch
+  // ----------------------------------------------------------------------------
+
+  // A user stored whole while RUN is set is held back until batch START begins.
+  // The clear wins over an activation in the same cycle, so such a user runs in
+  // that batch.
+  logic         batch_start;
+  logic [7:0]   batch_next;
+  logic         start_release;
+  logic [127:0] held_users;
+
+  assign batch_start   = start_tick | start_queued;
+  assign batch_next    = batch_number + 8'd1;
+  assign start_release = batch_start & (batch_next == cfg_start);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_number <= '0;
+      held_users   <= '0;
+    end else begin
+      if (batch_start) begin
+        batch_number <= batch_next;
+      end
+      if (start_release) begin
+        held_users <= '0;
+      end else if (host_full_write & cfg_run) begin
+        held_users[access_addr] <= 1'b1;
+      end
+    end
+  end
+
+  assign user_held = held_users[pointer];
 
   // ----------------------------------------------------------------------------
   // Read return
@@ -459,7 +539,7 @@ module rake_scheduler #(
         if (user_assign[lane]) begin
           user_hold[lane]   <= pointer;
           user_cancel[lane] <= 1'b0;
-        end else if (host_store & host_user & (host_index[6:0] == user_hold[lane])) begin
+        end else if (host_full_write & (access_addr == user_hold[lane])) begin
           user_cancel[lane] <= 1'b1;
         end
 

@@ -317,6 +317,8 @@ module waggan_rake #(
   // ----------------------------------------------------------------------------
 
   logic                     cfg_run;
+  logic [7:0]               cfg_start;
+  logic [7:0]               batch_number;
   logic                     init_done;
   logic                     tick_lost;
   logic                     batch_done;
@@ -351,6 +353,8 @@ module waggan_rake #(
       .run_valid      (run_valid),
       .gap            (gap),
       .cfg_run        (cfg_run),
+      .cfg_start      (cfg_start),
+      .batch_number   (batch_number),
       .init_done      (init_done),
       .tick_lost      (tick_lost),
       .batch_done     (batch_done),
@@ -559,6 +563,7 @@ module waggan_rake #(
       .cfg_run      (cfg_run),
       .cfg_threshold(cfg_threshold),
       .cfg_pilot    (cfg_pilot),
+      .cfg_start    (cfg_start),
       .tag_clear    (tag_clear),
       .irq_core     (irq_core),
       .init_done    (init_done),
@@ -567,6 +572,8 @@ module waggan_rake #(
       .tags         (tags),
       .run_valid    (run_valid),
       .newest_word  (newest_word),
+      .batch_number (batch_number),
+      .batch_word_base(batch_word_base),
       .host_req     (host_req),
       .host_write   (host_write),
       .host_user    (host_user),
