@@ -74,7 +74,8 @@
       "+test=host_race",
       "+test=overrun",
       "+test=one_bank",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=user_start"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,6 +14,9 @@ reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults they could show. Findings R1 to R12 come from that
 review. Findings R13 to R16 came up while the plan was made exact in the
 specification, were worked the same way, and changed the specification.
+Findings R17 to R21 come from a second reading of the plan against the
+requirements, made after the first layout, and each was checked on the design
+as it then stood by the test or check in its cover.
 
 Each row gives the failing case, its severity, the fix, and the testbench run
 (`+test=NAME`) or flow run that covers it. A cover marked open is not yet in
@@ -31,8 +34,8 @@ R1    A core reset of 16 cycles drops the through-bus beat    high      the thro
       in stage A and the 16 that arrive, and the decoder                reset, and valid is not clock-gated
       waits forever
 R2    A lane's write-back restores a record that the host     high      write-backs are read-modify-write of the lane's own    `host_race`
-      changed mid-batch (active bit, or the other half of               record; a host write to a held record wins and
-      a shared word)                                                    cancels the write-back
+      changed mid-batch (active bit, or the other half of               record; a host write to a held finger record
+      a shared word)                                                    wins and cancels the write-back (users: R17)
 R3    Memories are not reset, so after power-up about 64      high      hardware clears both tables after every core reset;    `init`, `core_reset`, gate simulation
       stray users and up to 2,044 stray fingers run                     RUN takes effect only after INIT_DONE
 R4    The planned overrun condition (a tick while the         high      a stale flag per read from the word index and the      `overrun`
@@ -69,6 +72,24 @@ R16   Combining with saturation at the 16-bit word boundary   low       the firs
       read unwritten words after a reset, and the plan                  fingers read-modify-write; a user with no finger that
       cleared the combining memories to hide it                         ran sends zeros, so no unwritten word is read and the
                                                                         combining memories need no clear
+R17   A host write that changes a live user's SF also         high      every user record write is a read-modify-write: a      `host_race`, `user_start`
+      writes back POS, X and Y read before the lane's                   write to a live user changes SF and PILOT only, a
+      write-back, so every later batch descrambles 256                  lane's write-back POS, X and Y only; a user activated
+      chips behind; an activation runs in one of two                    while RUN is set waits for the batch named in START
+      batches, with code state for only one
+R18   A transfer in the first fabric cycle after a fabric     high      a response stage that no reset clears answers every    `fabric_reset`
+      reset is taken while the front end is still held in               transfer taken in the two cycles after the release
+      reset by its synchronizer, and ends OKAY unseen                   with ERROR
+R19   Table writes made right after a core reset could be     medium    table accesses wait with `ahb_hreadyout` low until     `core_reset` (user 127, finger 2047)
+      erased by the hardware table clear                                INIT_DONE (already so), a core reset during the wait
+                                                                        ends them with ERROR
+R20   Rows of the 12 um macro channels are shorter than       medium    taps at both ends of every row segment and every 25    `check_floorplan.tcl` (well taps)
+      14 um and would get no well tap, though they hold                 um, so the 9.8 um channel rows hold two (already so);
+      write staging and repeaters                                       the floorplan check now requires a tap in every row
+                                                                        segment that holds cells
+R21   A tag cleared by software while a tracking step is      medium    a lane that starts a user sets the tag of every        `user_start`
+      in flight leaves the finger skipped for good, with                active finger's bank, skipped ones included, and a
+      nothing to set the tag again                                      set wins over a clear in the same cycle
 ====  ======================================================  ========  =====================================================  =========================================
 
 3 Checked and consistent

@@ -175,7 +175,9 @@ A 64-bit record is reached through two word addresses, the low half (bits
 
 Table accesses made while INIT_DONE is clear wait until the table clear ends,
 with `ahb_hreadyout` low, and are then served. A core reset during the wait
-ends the transfer with ERROR. Register accesses are not held.
+ends the transfer with ERROR. Register accesses, low-half record writes (to
+the staging register) and high-half reads (from the holding register) are not
+held.
 A host write of a finger record with ACT set also sets the tag of its bank,
 2 ANT + (DELAY mod 2).
 
@@ -187,7 +189,7 @@ changes depends on the stored SF field.
 
 - A write to a user whose stored SF is 0 (an inactive user) stores the whole
   record. If RUN is set at that time, the user is held back until batch START
-  begins and runs first in that batch. The code state written must therefore
+  begins, and first runs in that batch. The code state written must therefore
   be the one for the user's position in batch START. Written while RUN is
   clear, the user runs from the first batch.
 - A write to a user whose stored SF is not 0 (a live user) changes SF and

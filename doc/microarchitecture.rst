@@ -160,7 +160,8 @@ Port                           Dir   Function
 `word_data[127:0]`             in
 `word_stale`                   in
 `word_last`                    in
-`tag_set[3:0]`                 out   pulse: a held-back tracking step
+`tag_set[3:0]`                 out   pulse: a held-back tracking step, or an active
+                                     finger read at user start
 `pkt_valid`                    out   the oldest finished packet waits to be drained
 `pkt_words[4:0]`               out   its length, 1 to 16
 `pkt_zero`                     out   no finger ran: send zeros
@@ -187,6 +188,8 @@ Port                           Dir   Function
 `tick`, `tick_word_base`,      in    from ingress
 `run_valid[3:0]`, `gap[3:0]`
 `cfg_run`                      in    CONTROL.RUN
+`cfg_start[7:0]`               in    START: batch in which held users begin
+`batch_number[7:0]`            out   BATCH.NUMBER: batches started, modulo 256
 `init_done`                    out   table clear finished
 `tick_lost`                    out   pulse
 `batch_done`                   out   pulse
@@ -231,6 +234,9 @@ under back-pressure.
 `rake_ahb` (fabric domain) decodes the address map and size and answers ERROR
 itself for unmapped addresses, a size other than a word, an unaligned address
 and while `core_ready` is low. It passes every other transfer to the crossing.
+Two registers without reset form its reset response stage. They answer a
+transfer taken while the front end's synchronized reset is still high, in the
+two cycles after `fabric_rst_n` rises, with ERROR.
 
 =====================  ====  ===================================================
 Port                   Dir   Function
@@ -263,4 +269,13 @@ holding registers and the host table port: `reg_req`, `reg_write`,
 `reg_addr[15:0]`, `reg_wdata[31:0]` in, `reg_done`, `reg_rdata[31:0]` out;
 `cfg_run`, `cfg_threshold`, `cfg_pilot`, `tag_clear[3:0]`, `irq_core` out;
 `init_done`, `tick_lost`, `batch_done`, `tags[3:0]`, `run_valid[3:0]`,
-`newest_word[11:0]` in; and the `host_*` port to the scheduler.
+`newest_word[11:0]`, `batch_number[7:0]`, `batch_word_base[11:0]` in;
+`cfg_start[7:0]` out; and the `host_*` port to the scheduler.
+
+The user-table port of the scheduler serves every write as a read-modify-write
+over three cycles (read, read register, write) and keeps the port closed to
+other requests meanwhile. A host write takes the whole record when the stored
+SF is 0 and only SF and PILOT otherwise. A lane's write-back takes POS, X and Y
+only, and is dropped after a whole host write during its hold. A register of
+128 held-user bits marks users stored whole while RUN is set. Dispatch passes
+over a held user, and the bits clear together when batch START begins.

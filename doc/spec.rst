@@ -340,7 +340,8 @@ is tried again in the next batch and is applied once the new bank is valid.
 
 Each finger that ran writes back its record (delay, weight and accumulator
 changed, active and antenna unchanged). At the end of each user the lane
-writes back the user record with the batch position advanced: p + 1 for p
+writes back POS, X and Y of the user record, with SF and PILOT kept as stored,
+and the batch position advanced: p + 1 for p
 below 149, and 0 for p of 149 or more. The code states are advanced by 256
 chips, except at p of 149 or more, where Y is set to all ones and X to the
 state 38,144 chips earlier, which is the frame-start state. A fixed 25 x 25
@@ -400,7 +401,8 @@ read in every batch.
 A running batch hands the active users to the lanes in index order. Each user
 goes to a free lane, the lowest-numbered one when several are free. A lane is
 free when it has no user and its combining ring has a free slot. A user whose
-SF field is 0 is passed over.
+SF field is 0 is passed over, and so is a user held back for batch START
+(interface, section 4.4) until that batch begins.
 
 7.2 Lane sequence
 -----------------
@@ -442,9 +444,15 @@ so no other access to that macro falls between its read and its write.
 
 A lane holds a user record from its dispatch to its write-back, and a finger
 record from the read at the finger's start to its write-back. A host write to a
-record that a lane holds wins: the host's value is stored and the lane's later
-write-back of that record is dropped. A host write to the other half of a
+finger record that a lane holds wins: the host's value is stored and the lane's
+later write-back of that record is dropped. A host write to the other half of a
 shared finger word is kept, because the lane's write-back reads the word again.
+
+User records are written by read-modify-write (interface, section 4.4). A host
+write to a live user changes SF and PILOT only, and the lane's write-back then
+stores POS, X and Y with the host's SF and PILOT kept. A host write that stores
+a whole record during the hold, which needs SF 0 stored first, drops the lane's
+write-back.
 
 7.6 Throughput
 --------------

@@ -21,7 +21,7 @@ global-route:   $(FLOW_BUILD)/5_1_grt.odb
 detail-route:   $(FLOW_BUILD)/5_2_route.odb
 final:          $(FLOW_BUILD)/6_final.odb
 gds:            $(FLOW_BUILD)/6_final.gds
-views:          $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+views:          $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
                 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).gds
 
 # Everything that signoff reads, from a clean checkout.

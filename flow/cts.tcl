@@ -101,14 +101,23 @@ while {[llength $frontier]} {
 }
 puts "cts: [llength $tree_nets] ungated tree nets, [llength $register_pins] register clock pins on core_clk"
 
+# A net is within reach when any of its pins is, because the drivers of the
+# nets that pass the banks stand far from them.
+proc within_reach {net x y span} {
+    foreach iterm [$net getITerms] {
+        lassign [iterm_point $iterm] px py
+        if {abs($px - $x) + abs($py - $y) <= $span} { return 1 }
+    }
+    return 0
+}
+
 proc nearest_tree_net {x y arrival span} {
     global tree_nets
     set best ""
     set best_error inf
     foreach tree $tree_nets {
         lassign $tree net driver
-        lassign [iterm_point $driver] dx dy
-        if {abs($dx - $x) + abs($dy - $y) > $span} continue
+        if {![within_reach $net $x $y $span]} continue
         set error [expr {abs([pin_arrival [iterm_name $driver]] - $arrival)}]
         if {$error < $best_error} {
             set best_error $error

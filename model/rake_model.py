@@ -38,6 +38,11 @@ REG_TAGS         = 0x0010
 REG_TRACKING     = 0x0014
 REG_PILOT        = 0x0018
 REG_BANKS        = 0x001C
+REG_BATCH        = 0x0020
+REG_START        = 0x0024
+
+# SF [2:0] and PILOT [13:11], the fields that a write to a live user changes
+USER_CONFIG_MASK = 0x3807
 
 
 # ------------------------------------------------------------------------------
@@ -370,6 +375,9 @@ class RakeModel:
         self.pilot = 0
         self.tags = 0
         self.staging = 0
+        self.batch_number = 0
+        self.start = 0
+        self.held_users = set()
         self.samples = None
         self.chip_count = 0
 
@@ -392,7 +400,7 @@ class RakeModel:
 
     def host_write(self, address, data):
         data &= 0xFFFFFFFF
-        if address in (REG_ID, REG_STATUS, REG_IRQ_ENABLE, REG_BANKS):
+        if address in (REG_ID, REG_STATUS, REG_IRQ_ENABLE, REG_BANKS, REG_BATCH):
             return
         if address == REG_CONTROL:
             self.run = data & 1
@@ -405,6 +413,8 @@ class RakeModel:
             self.threshold = data & 0x3FFFF
         elif address == REG_PILOT:
             self.pilot = data & 0x3FF
+        elif address == REG_START:
+            self.start = data & 0xFF
         elif USER_BASE <= address < USER_BASE + 8 * USERS or \
                 FINGER_BASE <= address < FINGER_BASE + 8 * FINGERS:
             if address & 4 == 0:
@@ -417,9 +427,20 @@ class RakeModel:
                 if fields["active"]:
                     self.set_tag(bank_of(fields["antenna"], fields["delay"]), self.next_slot)
             else:
-                self.users[(address - USER_BASE) // 8] = record
+                self.write_user((address - USER_BASE) // 8, record)
         else:
             raise ValueError(f"write outside the register map: {address:#06x}")
+
+    def write_user(self, user, record):
+        # A live user takes SF and PILOT only. An inactive one takes the whole
+        # record and, written while RUN is set, waits for batch START.
+        stored = self.users[user]
+        if field(stored, 0, 3):
+            self.users[user] = (stored & ~USER_CONFIG_MASK) | (record & USER_CONFIG_MASK)
+            return
+        self.users[user] = record
+        if self.run:
+            self.held_users.add(user)
 
     def read_record(self, address):
         if address >= FINGER_BASE:
@@ -444,13 +465,16 @@ class RakeModel:
         if self.chip_count < BATCH_CHIPS * batch + 768:
             raise ValueError(f"batch {batch} needs chip {BATCH_CHIPS * batch + 767}")
         valid = [self.bank_valid(bank, batch) for bank in range(BANKS)]
+        self.batch_number = (self.batch_number + 1) % 256
+        if self.batch_number == self.start:
+            self.held_users.clear()
 
-        # held-back tags of this batch are set after its tick
+        # tags set in this batch are set after its tick
         self.next_slot = BATCH_WORDS * batch + TICK_SLOT + 1
 
         packets = []
         for user in range(USERS):
-            if field(self.users[user], 0, 3) == 0:
+            if field(self.users[user], 0, 3) == 0 or user in self.held_users:
                 continue
             packets.append(self.run_user(user, batch, valid))
         return packets
@@ -462,6 +486,12 @@ class RakeModel:
         combined = np.zeros(BATCH_CHIPS // sf, np.int64)
         a, b = batch_code(fields["x"], fields["y"])
         sign = pilot_sign(self.pilot, position, fields["pilots"])
+
+        # the lane tags the bank of every active finger as it starts the user
+        for finger in range(FINGERS_PER_USER):
+            record = finger_fields(self.fingers[FINGERS_PER_USER * user + finger])
+            if record["active"]:
+                self.set_tag(bank_of(record["antenna"], record["delay"]), self.next_slot)
 
         for finger in range(FINGERS_PER_USER):
             index = FINGERS_PER_USER * user + finger

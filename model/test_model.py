@@ -246,6 +246,64 @@ def test_held_step_waits_four_batches():
     assert not model.bank_valid(0, 5)
 
 
+def write_record(model, address, record):
+    model.host_write(address, record & 0xFFFFFFFF)
+    model.host_write(address + 4, record >> 32)
+
+
+def long_slice():
+    model, code_number = hand_slice()
+    model.load_chips(np.zeros((rm.BATCH_CHIPS * 8 + 768, 2, 4, 2), np.int64))
+    return model, code_number
+
+
+def test_user_start_sets_tags_again():
+    model, _ = long_slice()
+    model.run_batch(0)
+    model.run_batch(1)
+    model.host_write(rm.REG_TAGS, 0b1111)
+    assert model.tags == 0
+
+    # batch 2 skips both fingers on stale banks and tags them again, but not
+    # bank 3 of the inactive finger
+    model.run_batch(2)
+    assert model.tags == 0b0110
+    assert [event for event in model.events if event[0] == 2] == [(2, 0, "skipped"), (2, 1, "skipped")]
+    assert [model.bank_valid(1, batch) for batch in range(3, 8)] == [False] * 3 + [True] * 2
+
+
+def test_user_writes_by_stored_sf():
+    model, code_number = long_slice()
+    model.run_batch(0)
+    live = model.users[0]
+    other = rm.user_record(5, 77, 9, 0x1555555, 0x0AAAAAA)
+
+    # live: SF and PILOT only
+    write_record(model, rm.USER_BASE, other)
+    assert model.users[0] == rm.user_record(5, 1, 9, *rm.code_state(code_number, 256))
+    assert model.users[0] & ~rm.USER_CONFIG_MASK == live & ~rm.USER_CONFIG_MASK
+
+    # SF 0 stops the user, and the next write is whole
+    write_record(model, rm.USER_BASE, live & ~7)
+    assert model.run_batch(1) == []
+    write_record(model, rm.USER_BASE, other)
+    assert model.users[0] == other
+
+
+def test_start_holds_activated_user():
+    model, _ = long_slice()
+    assert [tuser >> 8 for tuser, _ in model.run_batch(0)] == [0]
+    model.host_write(rm.REG_START, 3)
+    write_record(model, rm.USER_BASE + 8, rm.user_record(7, 40, 3, 0x1000777, rm.STATE_MASK))
+    assert [tuser >> 8 for tuser, _ in model.run_batch(1)] == [0]
+    assert model.run_batch(2)[1] == (0x0128, [0])
+    assert model.batch_number == 3
+
+    # a START that has passed holds the next activation for 256 batches
+    write_record(model, rm.USER_BASE + 16, rm.user_record(7, 0, 3, 0x1000777, rm.STATE_MASK))
+    assert [tuser >> 8 for tuser, _ in model.run_batch(3)] == [0, 1]
+
+
 # ------------------------------------------------------------------------------
 # Scenario files
 # ------------------------------------------------------------------------------

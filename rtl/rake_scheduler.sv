@@ -150,7 +150,13 @@ module rake_scheduler #(
     if (queue_tick) begin
       queued_base <= tick_word_base;
     end
-    if (start_tick) begin
+  end
+
+  // Reset, because BATCH reads it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_word_base <= '0;
+    end else if (start_tick) begin
       batch_word_base <= tick_word_base;
     end else if (start_queued) begin
       batch_word_base <= queued_base;

@@ -30,7 +30,7 @@ proc flow_setting {file pattern} {
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if {![regexp -line $pattern $text -> value]} { error "check_floorplan: no '$pattern' in $file" }
+    if {![regexp -line -- $pattern $text -> value]} { error "check_floorplan: no '$pattern' in $file" }
     return $value
 }
 
@@ -184,6 +184,63 @@ foreach inst [$block getInsts] {
     }
 }
 if {$intruders} { fail "$intruders cells in macro halos" } else { pass "blockages and halos clear" }
+
+# ------------------------------------------------------------------------------
+# Well taps
+# ------------------------------------------------------------------------------
+
+# Every row segment that holds cells must hold a tap, the short rows of the
+# macro channels too, and no cell may stand further from a tap in its own row
+# than the tap distance of the flow.
+set tap_distance [flow_setting flow/floorplan.tcl {-distance\s+([0-9.]+)}]
+set row_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set kind [expr {[$master getType] eq "CORE_WELLTAP" ? "tap" : "cell"}]
+    dict lappend row_cells [$box yMin] [list $kind [$box xMin] [$box xMax]]
+}
+set untapped 0
+set farthest 0.0
+set segments 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $row_cells [$box yMin]]} continue
+    set taps {}
+    set cells {}
+    foreach entry [dict get $row_cells [$box yMin]] {
+        lassign $entry kind lx ux
+        if {$lx < [$box xMin] || $ux > [$box xMax]} continue
+        if {$kind eq "tap"} { lappend taps [expr {($lx + $ux) / 2}] } else { lappend cells [list $lx $ux] }
+    }
+    if {![llength $cells]} continue
+    incr segments
+    if {![llength $taps]} {
+        incr untapped
+        if {$untapped <= 5} {
+            fail [format "row %s (%.2f to %.2f um at y %.2f um) holds %d cells and no tap" [$row getName] \
+                [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [llength $cells]]
+        }
+        continue
+    }
+    foreach cell $cells {
+        lassign $cell lx ux
+        set nearest 1e12
+        foreach tap $taps {
+            set distance [expr {$tap < $lx ? $lx - $tap : ($tap > $ux ? $tap - $ux : 0)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {[um $nearest] > $farthest} { set farthest [um $nearest] }
+    }
+}
+if {$untapped} { fail "$untapped of $segments row segments with cells have no tap" }
+if {$farthest > $tap_distance} {
+    fail [format "a cell stands %.2f um from the nearest tap in its row, over %.1f um" $farthest $tap_distance]
+}
+if {!$untapped && $farthest <= $tap_distance} {
+    pass [format "%d row segments with cells all tapped, farthest cell %.2f um from a tap" $segments $farthest]
+}
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -18,6 +18,8 @@ module waggan_rake_tb;
   localparam logic [15:0] ADDR_TRACKING   = 16'h0014;
   localparam logic [15:0] ADDR_PILOT      = 16'h0018;
   localparam logic [15:0] ADDR_BANKS      = 16'h001C;
+  localparam logic [15:0] ADDR_BATCH      = 16'h0020;
+  localparam logic [15:0] ADDR_START      = 16'h0024;
   localparam logic [15:0] ADDR_USER       = 16'h1000;
   localparam logic [15:0] ADDR_FINGER     = 16'h4000;
 
@@ -318,6 +320,8 @@ module waggan_rake_tb;
   int          log_user [$];
   int          log_batch [$];
   bit          log_stale [$];
+  bit          log_zero [$];
+  longint      log_cycle [$];
 
   // Expected packets of a scenario
   bit          replay_mode;
@@ -366,6 +370,8 @@ module waggan_rake_tb;
     log_user.delete();
     log_batch.delete();
     log_stale.delete();
+    log_zero.delete();
+    log_cycle.delete();
     packets_received = 0;
   endfunction
 
@@ -381,6 +387,7 @@ module waggan_rake_tb;
     int user     = int'(tuser[14:8]);
     int position = int'(tuser[7:0]);
     int batch;
+    bit zero     = 1;
     string name  = $sformatf("packet user %0d position %0d", user, position);
 
     // Properties of every packet
@@ -395,6 +402,9 @@ module waggan_rake_tb;
       fail($sformatf("%s: unused symbols of SF 128 not zero", name));
     if (user_sf[user] == 7 && words[0][63:16] != '0)
       fail($sformatf("%s: unused symbols of SF 256 not zero", name));
+    foreach (words[i])
+      if (words[i] != '0)
+        zero = 0;
     if (packet_zero_data)
       foreach (words[i])
         if (words[i] != '0)
@@ -416,6 +426,8 @@ module waggan_rake_tb;
     log_user.push_back(user);
     log_batch.push_back(batch);
     log_stale.push_back(tuser[15]);
+    log_zero.push_back(zero);
+    log_cycle.push_back(core_cycle);
 
     // Exact contents of a scenario
     if (replay_mode) begin
@@ -566,6 +578,7 @@ module waggan_rake_tb;
   // ============================================================================
 
   bit          data_phase;
+  bit          data_phase_early;
   bit          data_phase_write;
   logic [15:0] data_phase_address;
   bit          previous_error_first;
@@ -576,10 +589,12 @@ module waggan_rake_tb;
   longint      ahb_taken_cycle;
   longint      ahb_done_cycle;
   real         ahb_taken_time;
+  real         ahb_done_time;
   real         core_reset_irq_deadline;
 
   initial begin
     data_phase           = 0;
+    data_phase_early     = 0;
     data_phase_write     = 0;
     data_phase_address   = '0;
     previous_error_first = 0;
@@ -590,19 +605,27 @@ module waggan_rake_tb;
     ahb_taken_cycle      = 0;
     ahb_done_cycle       = 0;
     ahb_taken_time       = 0.0;
+    ahb_done_time        = 0.0;
   end
 
+  // A transfer whose address phase meets a rising edge at which the front end
+  // is still in reset (bit 0 of the history set) is an early transfer and must
+  // end with ERROR. A transfer in its data phase when a reset takes hold is
+  // cut, and no response is judged in the two cycles in which that happens.
   always @(posedge fabric_clk) begin
+    bit entering;
+
     fabric_cycle++;
     fabric_rst_history = {fabric_rst_history[1:0], !fabric_sync[1]};
+    entering           = fabric_rst_history[0] && !fabric_rst_history[2];
 
     if (fabric_checks_on) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, irq}))
         fail("ahb_hreadyout, ahb_hresp or irq unknown");
-      if (fabric_rst_history == 3'b111 && (!ahb_hreadyout || ahb_hresp || irq))
+      if (fabric_rst_history == 3'b111 && (irq || (!data_phase && (!ahb_hreadyout || ahb_hresp))))
         fail($sformatf("during fabric reset hreadyout %b hresp %b irq %b, expected 1 0 0",
                        ahb_hreadyout, ahb_hresp, irq));
-      if (fabric_rst_history[1:0] == 2'b00) begin
+      if (!entering) begin
         if (previous_error_first && !(ahb_hresp && ahb_hreadyout))
           fail("ERROR response not completed in its second cycle");
         if (!previous_error_first && ahb_hresp && ahb_hreadyout)
@@ -614,11 +637,10 @@ module waggan_rake_tb;
       if (core_in_reset() && $realtime > core_reset_enter_time + 5.0 * FABRIC_PERIOD && irq)
         fail("irq high during core reset");
     end
-    previous_error_first = ahb_hresp && !ahb_hreadyout && fabric_rst_history[1:0] == 2'b00;
+    previous_error_first = ahb_hresp && !ahb_hreadyout && !entering;
 
-    if (fabric_rst_history[0]) begin
-      if (fabric_rst_history[1:0] == 2'b01)
-        fabric_reset_events++;
+    if (fabric_rst_history[1:0] == 2'b01) begin
+      fabric_reset_events++;
       data_phase = 0;
     end else begin
       if (data_phase && ahb_hreadyout) begin
@@ -626,12 +648,17 @@ module waggan_rake_tb;
         ahb_done_error = ahb_hresp;
         ahb_done_rdata = ahb_hrdata;
         ahb_done_cycle = fabric_cycle;
+        ahb_done_time  = $realtime;
         ahb_done_count++;
+        if (fabric_checks_on && data_phase_early && !ahb_hresp)
+          fail($sformatf("%s of %h started before the AHB front end left fabric reset, answered OKAY",
+                         data_phase_write ? "write" : "read", data_phase_address));
         if (fabric_checks_on && !ahb_hresp && !data_phase_write && $isunknown(ahb_hrdata))
           fail("ahb_hrdata unknown on an OKAY read");
       end
       if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
         data_phase         = 1;
+        data_phase_early   = fabric_rst_history[0];
         data_phase_write   = ahb_hwrite;
         data_phase_address = ahb_haddr;
         ahb_taken_cycle    = fabric_cycle;
@@ -1163,7 +1190,7 @@ module waggan_rake_tb;
     real         clear_end;
     int          cleared_users [6] = '{0, 1, 63, 64, 126, 127};
     logic [31:0] patterns [4]      = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0};
-    logic [15:0] unmapped [14]     = '{16'h0020, 16'h0024, 16'h0100, 16'h0420, 16'h0FFC, 16'h1400, 16'h2000,
+    logic [15:0] unmapped [14]     = '{16'h0028, 16'h003C, 16'h0100, 16'h0420, 16'h0FFC, 16'h1400, 16'h2000,
                                        16'h3000, 16'h3FFC, 16'h8000, 16'h9000, 16'hC004, 16'hC008, 16'hFFFC};
 
     watchdog_limit = 40000;
@@ -1186,6 +1213,8 @@ module waggan_rake_tb;
     reg_read(ADDR_BANKS, data);
     if (data[3:0] !== 4'h0)
       fail($sformatf("BANKS %h after reset, no bank may be valid", data));
+    reg_expect(ADDR_BATCH, 32'h0, "BATCH reset value");
+    reg_expect(ADDR_START, 32'h0, "START reset value");
     if (irq !== 1'b0)
       fail("irq high after reset");
 
@@ -1215,6 +1244,10 @@ module waggan_rake_tb;
       reg_expect(ADDR_TRACKING, pattern & 32'h0003_FFFF, "TRACKING");
       reg_write(ADDR_PILOT, pattern);
       reg_expect(ADDR_PILOT, pattern & 32'h0000_03FF, "PILOT");
+      reg_write(ADDR_START, pattern);
+      reg_expect(ADDR_START, pattern & 32'h0000_00FF, "START");
+      reg_write(ADDR_BATCH, pattern);
+      reg_expect(ADDR_BATCH, 32'h0, "BATCH is read-only");
       reg_write(ADDR_STATUS, pattern);
       reg_expect(ADDR_STATUS, 32'h1, "STATUS after a write with nothing set");
       reg_write(ADDR_TAGS, pattern);
@@ -1231,6 +1264,7 @@ module waggan_rake_tb;
     // Distinct values, so that no register aliases another
     reg_write(ADDR_TRACKING, 32'h0002_D2B4);
     reg_write(ADDR_PILOT, 32'h0000_0169);
+    reg_write(ADDR_START, 32'h0000_00C3);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0002);
     reg_write(ADDR_CONTROL, 32'h0000_0001);
     reg_expect(ADDR_ID, ID_VALUE, "ID among distinct values");
@@ -1240,11 +1274,14 @@ module waggan_rake_tb;
     reg_expect(ADDR_TAGS, 32'h0, "TAGS among distinct values");
     reg_expect(ADDR_TRACKING, 32'h0002_D2B4, "TRACKING among distinct values");
     reg_expect(ADDR_PILOT, 32'h0000_0169, "PILOT among distinct values");
+    reg_expect(ADDR_START, 32'h0000_00C3, "START among distinct values");
+    reg_expect(ADDR_BATCH, 32'h0, "BATCH among distinct values");
     reg_read(ADDR_BANKS, data);
     if (data[3:0] !== 4'h0)
       fail($sformatf("BANKS %h among distinct values", data));
     reg_write(ADDR_TRACKING, 32'h0);
     reg_write(ADDR_PILOT, 32'h0);
+    reg_write(ADDR_START, 32'h0);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     reg_write(ADDR_CONTROL, 32'h0);
 
@@ -1407,6 +1444,7 @@ module waggan_rake_tb;
       fail($sformatf("BANKS %h after 900 chips with no tag, expected newest word 224", data));
     irq_wait_high("irq on BATCH_DONE");
     reg_expect(ADDR_STATUS, 32'h9, "STATUS after batch 0");
+    reg_expect(ADDR_BATCH, 32'h0000_0001, "BATCH after batch 0, the first to start");
     reg_write(ADDR_STATUS, 32'h2);
     reg_expect(ADDR_STATUS, 32'h9, "STATUS after clearing TICK_LOST only");
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
@@ -1432,6 +1470,7 @@ module waggan_rake_tb;
     if (packets_received != 6)
       fail($sformatf("%0d packets after batches 0 to 2, a lost tick must not run", packets_received));
     reg_expect(ADDR_STATUS, 32'hB, "STATUS after batches 1 and 2");
+    reg_expect(ADDR_BATCH, 32'h0000_8003, "BATCH after the queued batch 2");
     reg_write(ADDR_STATUS, 32'hA);
     reg_expect(ADDR_STATUS, 32'h1, "STATUS after clearing both bits");
     irq_expect(0, "irq after clearing both bits");
@@ -1452,6 +1491,7 @@ module waggan_rake_tb;
     start_feed(SOURCE_RANDOM, 2060, 2060, 1);
     wait_chips(2060);
     expect_batches(4, 300);
+    reg_expect(ADDR_BATCH, 32'h0001_4004, "BATCH after four batch starts from six ticks");
   endtask
 
   // ============================================================================
@@ -1575,6 +1615,86 @@ module waggan_rake_tb;
     reg_read(ADDR_BANKS, data);
     if (data[19:8] !== 12'd256)
       fail($sformatf("BANKS newest word %0d after 1,030 chips since reset, expected 256", data[19:8]));
+
+    // Table writes at the top addresses as soon as the AHB side answers
+    feed_limit = 0;
+    reg_write(ADDR_START, 32'h0000_005A);
+    record_write_after_core_reset(user_address(127), 64'hC3A5_0F1E_2D3C_4B5E, 0, error);
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after a record write held by the table clear");
+    record_expect(user_address(127), 64'hC3A5_0F1E_2D3C_4B5E, "user record 127 written right after core reset");
+    record_write_after_core_reset(finger_address(127, 15), 64'h8765_4321_0FED_CBA9, 0, error);
+    record_expect(finger_address(127, 15), 64'h8765_4321_0FED_CBA9, "finger record 2047 written right after core reset");
+    record_expect(user_address(127), '0, "user record 127 cleared by the next core reset");
+
+    // Core reset while the write waits for the table clear
+    record_write_after_core_reset(user_address(127), 64'h1111_2222_3333_4445, 1, error);
+    record_expect(user_address(127), '0, "user record 127 after its write was cut by a core reset");
+
+    // BATCH and START after core resets that followed batches
+    reg_expect(ADDR_BATCH, 32'h0, "BATCH after core reset");
+    reg_expect(ADDR_START, 32'h0, "START after core reset");
+  endtask
+
+  // Releases a fresh core reset and writes one record at once, retrying the
+  // low half until the AHB side stops answering ERROR. The high half must then
+  // wait for the table clear and end OKAY, or with cut set, a second core reset
+  // is asserted while it waits and it must end with ERROR.
+  task automatic record_write_after_core_reset(input logic [15:0] address, input logic [63:0] value,
+                                               input bit cut, output bit error);
+    logic [31:0] rdata;
+    bit          aborted;
+    int          tries;
+    real         clear_end;
+
+    core_rst_n = 0;
+    while (!core_in_reset())
+      @(negedge core_clk);
+    fabric_cycles(8);
+    core_rst_n = 1;
+
+    tries = 0;
+    do begin
+      ahb_post(1, address, value[31:0]);
+      ahb_wait(rdata, error, aborted);
+      tries++;
+      if (tries > 10)
+        fail($sformatf("low half at %h still answered ERROR 10 transfers after core reset", address));
+    end while (error);
+    if (tries < 2)
+      fail($sformatf("low half at %h answered OKAY at once, so the write did not meet the core reset", address));
+    clear_end = core_reset_exit_time + CLEAR_CYCLES * core_period;
+
+    fork
+      begin
+        ahb_post(1, address + 16'd4, value[63:32]);
+        ahb_wait(rdata, error, aborted);
+      end
+      if (cut) begin
+        fabric_cycles(20);
+        core_rst_n = 0;
+      end
+    join
+    if (aborted)
+      fail($sformatf("record write at %h cut by a fabric reset", address));
+
+    if (cut) begin
+      if (!error)
+        fail($sformatf("record write at %h answered OKAY although a core reset met it during the table clear",
+                       address));
+      if (ahb_done_time > clear_end)
+        fail($sformatf("record write at %h ended after the table clear it waited for", address));
+      while (!core_in_reset())
+        @(negedge core_clk);
+      fabric_cycles(8);
+      core_rst_n = 1;
+      wait_core_side_ready();
+    end else begin
+      if (error)
+        fail($sformatf("record write at %h right after core reset answered ERROR", address));
+      if (ahb_done_time < clear_end)
+        fail($sformatf("record write at %h ended %0.1f ns before the table clear ended", address,
+                       clear_end - ahb_done_time));
+    end
   endtask
 
   // Raises core_rst_n so that the core leaves reset while fabric_clk is high,
@@ -1664,7 +1784,8 @@ module waggan_rake_tb;
     ahb_htrans = 2'b00;
     fabric_cycles(20);
 
-    // First cycle after the fabric reset ends
+    // First cycle after the front end leaves reset, the third rising edge
+    // after fabric_rst_n rises
     fabric_rst_n = 1;
     @(posedge fabric_clk);
     @(posedge fabric_clk);
@@ -1726,6 +1847,76 @@ module waggan_rake_tb;
       fail("write after a fabric reset that cut a waiting record write not served");
     reg_expect(ADDR_PILOT, 32'h0000_02A5, "PILOT written while the cut record write waited");
     record_expect(user_address(12), 64'h1357_9BDF_2468_ACE0, "record write cut on the AHB side by a fabric reset");
+
+    // Transfers in the first cycles after a fabric reset
+    reg_write(ADDR_TRACKING, 32'h0000_0100);
+    fabric_reset_access(1, 1, 32'h0000_0101, error);
+    if (!error)
+      fail("write in the first cycle after fabric reset answered OKAY, expected ERROR");
+    reg_expect(ADDR_TRACKING, 32'h0000_0100, "TRACKING after a write in the first cycle after fabric reset");
+    fabric_reset_access(2, 1, 32'h0000_0102, error);
+    if (!error)
+      fail("write in the second cycle after fabric reset answered OKAY, expected ERROR");
+    reg_expect(ADDR_TRACKING, 32'h0000_0100, "TRACKING after a write in the second cycle after fabric reset");
+    fabric_reset_access(3, 1, 32'h0000_0103, error);
+    if (error)
+      fail("write in the third cycle after fabric reset answered ERROR, expected OKAY");
+    reg_expect(ADDR_TRACKING, 32'h0000_0103, "TRACKING after a write in the third cycle after fabric reset");
+    fabric_reset_access(6, 1, 32'h0000_0106, error);
+    if (error)
+      fail("write in the sixth cycle after fabric reset answered ERROR, expected OKAY");
+    reg_expect(ADDR_TRACKING, 32'h0000_0106, "TRACKING after a write in the sixth cycle after fabric reset");
+    fabric_reset_access(1, 0, 32'h0, error);
+    if (!error)
+      fail("read in the first cycle after fabric reset answered OKAY, expected ERROR");
+    fabric_reset_access(0, 1, 32'h0000_0107, error);
+    if (!error)
+      fail("write during fabric reset answered OKAY, expected ERROR");
+    reg_expect(ADDR_TRACKING, 32'h0000_0106, "TRACKING after a write during fabric reset");
+  endtask
+
+  // Holds a fabric reset for 17 cycles and starts one TRACKING access with its
+  // address phase at rising edge start_edge after fabric_rst_n rises (1 for
+  // the first), or during the reset for start_edge 0. A transfer is posted at
+  // the rising edge before the falling edge that drives it, which keeps the
+  // bench master clear of the edge at which fabric_rst_n changes.
+  task automatic fabric_reset_access(input int start_edge, input bit write, input logic [31:0] wdata,
+                                     output bit error);
+    logic [31:0] rdata;
+    bit          aborted;
+    real         release_time;
+    int          taken_edge;
+
+    fabric_rst_n = 0;
+    fabric_cycles(8);
+    if (start_edge == 0) begin
+      @(posedge fabric_clk);
+      ahb_post(write, ADDR_TRACKING, wdata);
+      ahb_wait(rdata, error, aborted);
+    end
+    fabric_cycles(8);
+
+    @(posedge fabric_clk);
+    if (start_edge == 1)
+      ahb_post(write, ADDR_TRACKING, wdata);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    release_time = $realtime;
+    for (int rise = 1; rise < start_edge; rise++) begin
+      @(posedge fabric_clk);
+      if (rise == start_edge - 1)
+        ahb_post(write, ADDR_TRACKING, wdata);
+    end
+
+    if (start_edge > 0) begin
+      ahb_wait(rdata, error, aborted);
+      taken_edge = int'($floor((ahb_taken_time - release_time) / FABRIC_PERIOD)) + 1;
+      if (taken_edge != start_edge)
+        fail($sformatf("access meant for edge %0d after fabric reset taken at edge %0d", start_edge, taken_edge));
+    end
+    if (aborted)
+      fail("access around a fabric reset cut by that reset");
+    fabric_cycles(4);
   endtask
 
   // ============================================================================
@@ -1736,6 +1927,7 @@ module waggan_rake_tb;
   // the fingers of lanes 1 and 2 stay held for hundreds of cycles.
   task automatic run_host_race();
     logic [63:0] user_before [3];
+    logic [63:0] user_read;
     logic [63:0] user_host;
     logic [63:0] finger_host;
     logic [63:0] other_host;
@@ -1765,10 +1957,13 @@ module waggan_rake_tb;
     wait_chips(1024);
     core_cycles(300);
 
-    // Held user record, held finger record, other half of a held word
+    // Held user record, held finger record, other half of a held word. User 1
+    // is live, so the host changes its SF alone and the lane's advance stays.
     record_expect(finger_address(2, 0), finger_shadow[32], "held finger record read by the host");
-    record_expect(user_address(1), user_after_batch(user_before[1]), "held user record read by the host");
-    user_host   = user_record(6, 77, 3, 25'h1555555, 25'h0AAAAAA);
+    record_read(user_address(1), user_read);
+    if (user_read !== user_after_batch(user_before[1]))
+      fail($sformatf("held user record 1 reads %h, expected %h", user_read, user_after_batch(user_before[1])));
+    user_host   = {user_read[63:3], 3'd6};
     finger_host = finger_record(1, 0, 30, 16'h7FFF, 16'h8001, 19'h4_0000);
     other_host  = finger_record(0, 1, 1901, 16'hBEEF, 16'h0042, 19'h7_FFFF);
     record_write(user_address(1), user_host);
@@ -1781,7 +1976,8 @@ module waggan_rake_tb;
     expect_batches(2, 300);
     core_cycles(100);
     record_expect(user_address(0), user_after_batch(user_after_batch(user_before[0])), "user 0 after two batches");
-    record_expect(user_address(1), user_host, "user 1 written by the host while held");
+    record_expect(user_address(1), user_after_batch(user_host),
+                  "live user 1 after an SF write while held: host SF, lane POS, X and Y");
     record_expect(user_address(2), user_after_batch(user_after_batch(user_before[2])), "user 2 after two batches");
     record_expect(finger_address(1, 0), finger_host, "finger written by the host while held");
     record_expect(finger_address(2, 4), other_host, "other half of a held finger word");
@@ -1795,6 +1991,175 @@ module waggan_rake_tb;
         record_expect(finger_address(user, finger), expected,
                       $sformatf("user %0d finger %0d after a pilot batch of zero chips", user, finger));
       end
+  endtask
+
+  // ============================================================================
+  // Run: user_start
+  // ============================================================================
+
+  // Tick 0 is ignored with RUN clear, so batch k is the k-th to start and
+  // BATCH.NUMBER equals k. Users 0 to 2 hold lanes 0 to 2 as in host_race.
+  // User 5 has an active finger on bank 3 and an inactive one on bank 2, and
+  // user 6 is inactive with an active finger on bank 1.
+  localparam int START_LAST_BATCH = 7;
+
+  // Batch number from the packet's leaving time. Every batch of this run ends
+  // long before the next tick, so a packet belongs to the last tick before it.
+  function automatic int batch_of_cycle(input longint cycle);
+    int number = 0;
+    for (int batch = 1; batch <= START_LAST_BATCH; batch++)
+      if (tick_cycle.exists(batch) && tick_cycle[batch] < cycle)
+        number = batch;
+    return number;
+  endfunction
+
+  task automatic run_user_start();
+    logic [31:0] data;
+    logic [63:0] user_initial [3];
+    logic [63:0] user_expected;
+    logic [63:0] stopped_read;
+    logic [63:0] reloaded_read;
+    logic [63:0] reloaded_host;
+    logic [63:0] activated_host;
+    int          fingers [3];
+    int          start_batch;
+    int          written_after [int];
+    int          first_batch [int];
+
+    watchdog_limit = 50000;
+    fingers = '{16, 6, 4};
+    power_up();
+    for (int user = 0; user < 3; user++) begin
+      user_initial[user] = user_record(2 + user, 20 + user, 7, 25'h0F0F0F0 + 25'(user), '1);
+      record_write(user_address(user), user_initial[user]);
+      for (int finger = 0; finger < fingers[user]; finger++)
+        record_write(finger_address(user, finger),
+                     finger_record(1, 0, 4 * finger + 40 * user, 16'h0400, 16'hFC00, 19'h0));
+    end
+    record_write(user_address(5), user_record(1, 15, 3, 25'h1234567, 25'h0ABCDEF));
+    record_write(finger_address(5, 0), finger_record(1, 1, 301, 16'h4000, 16'hC000, 19'h0));
+    record_write(finger_address(5, 8), finger_record(0, 1, 500, 16'h4000, 16'h4000, 19'h0));
+    record_write(user_address(6), user_record(0, 30, 3, 25'h0000001, '1));
+    record_write(finger_address(6, 0), finger_record(1, 0, 77, 16'h4000, 16'h0000, 19'h0));
+    reg_expect(ADDR_TAGS, 32'hB, "TAGS after the setup writes");
+    arm_packets();
+    tick_skip = 1;
+
+    // Tick 0 with RUN clear starts no batch
+    start_feed(SOURCE_RANDOM, 800, 800, 1);
+    wait_chips(800);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_BATCH, 32'h0, "BATCH after a tick with RUN clear");
+    start_feed(SOURCE_RANDOM, 256 * START_LAST_BATCH + 800, 800, 16);
+    wait_chips(1024);
+    reg_expect(ADDR_BATCH, 32'h0000_4001, "BATCH in the first batch to start, at tick 1");
+
+    // Tag of bank 3 cleared while user 5's finger on it is active
+    wait_packets(4);
+    reg_write(ADDR_TAGS, 32'hA);
+    if (tick_cycle.exists(2))
+      fail("tags cleared after tick 2, too late for the run");
+    reg_expect(ADDR_TAGS, 32'h1, "TAGS after clearing banks 1 and 3");
+
+    // User 5's start in batch 2 sets the tag again, although bank 3 is not
+    // valid for that batch. User 6 is never started and bank 1 stays clear.
+    while (user_packets[5] < 2)
+      @(negedge core_clk);
+    reg_expect(ADDR_TAGS, 32'h9, "TAGS after user 5 started in batch 2");
+
+    // Live and inactive user writes while lanes 1 and 2 hold users 1 and 2
+    wait_chips(256 * 3 + 768);
+    core_cycles(300);
+    reg_read(ADDR_BATCH, data);
+    if (data !== 32'h0000_C003)
+      fail($sformatf("BATCH %h in batch 3, expected 0000c003", data));
+    start_batch = int'(data[7:0]) + 2;
+    reg_write(ADDR_START, 32'(start_batch));
+    record_read(user_address(1), stopped_read);
+    record_write(user_address(1), {stopped_read[63:3], 3'd0});
+    record_read(user_address(2), reloaded_read);
+    record_write(user_address(2), {reloaded_read[63:3], 3'd0});
+    reloaded_host = user_record(2, 100, 5, 25'h1C0FFEE, 25'h0BADBAD);
+    record_write(user_address(2), reloaded_host);
+    activated_host = user_record(3, 40, 4, 25'h1000777, '1);
+    record_write(user_address(7), activated_host);
+    for (int user = 0; user < 3; user++)
+      if (user_packets[user] != 2)
+        fail($sformatf("user %0d finished batch 3 before the host writes ended, so nothing was held", user));
+    if (stopped_read !== user_after_batch(user_after_batch(user_initial[1])))
+      fail($sformatf("held user record 1 reads %h in batch 3, expected %h", stopped_read,
+                     user_after_batch(user_after_batch(user_initial[1]))));
+
+    // Bench copies from batch 4 on: user 1 stops, users 2 and 7 start in batch START
+    while (user_packets[1] < 3 || user_packets[2] < 3)
+      @(negedge core_clk);
+    user_active[1]        = 0;
+    user_sf[2]            = 2;
+    user_next_position[2] = 100;
+    user_packets[2]       = start_batch - 1;
+    user_active[7]        = 1;
+    user_sf[7]            = 3;
+    user_next_position[7] = 40;
+    user_packets[7]       = start_batch - 1;
+
+    // Records after batch 3
+    record_expect(user_address(1), user_after_batch({stopped_read[63:3], 3'd0}),
+                  "user 1 after SF 0 written while held: inactive, POS, X and Y advanced");
+    record_expect(user_address(2), reloaded_host,
+                  "user 2 written whole while held after SF 0: host record, lane write-back dropped");
+    record_expect(user_address(7), activated_host, "user 7 activated in batch 3 for batch START");
+    if (tick_cycle.exists(4))
+      fail("records after batch 3 read after tick 4, too late for the run");
+
+    // Every active user through the last batch
+    while (user_packets[0] < START_LAST_BATCH || user_packets[2] < START_LAST_BATCH
+           || user_packets[5] < START_LAST_BATCH || user_packets[7] < START_LAST_BATCH)
+      @(negedge core_clk);
+    while (core_cycle < last_packet_cycle + 400)
+      @(negedge core_clk);
+    for (int user = 0; user < 128; user++)
+      if (user_active[user] && user_packets[user] != START_LAST_BATCH)
+        fail($sformatf("user %0d sent packets up to batch %0d, expected %0d", user, user_packets[user],
+                       START_LAST_BATCH));
+
+    // Packets by batch number. User 2 was dispatched in batch 3 before its
+    // writes, so only its packets after that batch count.
+    written_after = '{2: 3, 7: 0};
+    first_batch   = '{2: 0, 7: 0};
+    foreach (log_user[i]) begin
+      int user   = log_user[i];
+      int number = batch_of_cycle(log_cycle[i]);
+      if (user == 1 && number > 3)
+        fail($sformatf("user 1 sent a packet in batch %0d after SF 0 was written in batch 3", number));
+      if (first_batch.exists(user) && number > written_after[user] && first_batch[user] == 0)
+        first_batch[user] = number;
+      if (user == 5 && number >= 2 && number < 6 && !log_zero[i])
+        fail($sformatf("user 5 packet of batch %0d not zero, its finger's bank is not valid then", number));
+      if (user == 5 && (number < 2 || number >= 6) && log_zero[i])
+        fail($sformatf("user 5 packet of batch %0d is zero, its finger must run once bank 3 is valid", number));
+    end
+    foreach (first_batch[user])
+      if (first_batch[user] != start_batch)
+        fail($sformatf("user %0d first ran in batch %0d after its host write, expected batch START %0d",
+                       user, first_batch[user], start_batch));
+
+    // Records after the last batch
+    user_expected = user_initial[0];
+    repeat (START_LAST_BATCH)
+      user_expected = user_after_batch(user_expected);
+    record_expect(user_address(0), user_expected, "user 0 after every batch");
+    record_expect(user_address(1), user_after_batch({stopped_read[63:3], 3'd0}),
+                  "user 1 kept while inactive");
+    user_expected = reloaded_host;
+    repeat (START_LAST_BATCH - start_batch + 1)
+      user_expected = user_after_batch(user_expected);
+    record_expect(user_address(2), user_expected, "user 2 after its batches from START");
+    user_expected = activated_host;
+    repeat (START_LAST_BATCH - start_batch + 1)
+      user_expected = user_after_batch(user_expected);
+    record_expect(user_address(7), user_expected, "user 7 after its batches from START");
+    reg_expect(ADDR_BATCH, 32'h0001_C007, "BATCH after batch 7");
+    reg_expect(ADDR_TAGS, 32'h9, "TAGS at the end");
   endtask
 
   // ============================================================================
@@ -1902,7 +2267,8 @@ module waggan_rake_tb;
   // One process for each run, which keeps each compiled coroutine small
   initial begin
     #0.002;
-    if (!(test_name inside {"workload", "phases", "frame_wrap", "tracking", "init", "core_reset", "fabric_reset", "host_race", "overrun", "one_bank", "backpressure"}))
+    if (!(test_name inside {"workload", "phases", "frame_wrap", "tracking", "init", "core_reset", "fabric_reset", "host_race",
+                            "user_start", "overrun", "one_bank", "backpressure"}))
       fail({"unknown run '", test_name, "'"});
   end
 
@@ -1966,6 +2332,14 @@ module waggan_rake_tb;
     #0.002;
     if (test_name == "host_race") begin
       run_host_race();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "user_start") begin
+      run_user_start();
       finish_pass();
     end
   end
