@@ -49,9 +49,14 @@ early: build/$(DESIGN)/4_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The own checks run whatever the verdict, and the target fails if any part did.
 signoff: signoff-inputs
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
-	$(MAKE) scan-shift check-targets STAGE=6_final
+	status=0; \
+	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	  $(MAKE) scan-shift STAGE=6_final || status=1; \
+	  $(MAKE) check-targets STAGE=6_final || status=1; \
+	  $(MAKE) xcheck || status=1; \
+	  exit $$status
 
 ci:
 	bash .ci/run

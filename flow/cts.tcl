@@ -101,23 +101,25 @@ while {[llength $frontier]} {
 }
 puts "cts: [llength $tree_nets] ungated tree nets, [llength $register_pins] register clock pins on core_clk"
 
-# A net is within reach when any of its pins is, because the drivers of the
-# nets that pass the banks stand far from them.
-proc within_reach {net x y span} {
-    foreach iterm [$net getITerms] {
+# For an SRAM a net is within reach when any of its pins is, because the
+# drivers of the nets that pass the banks stand far from them. A clock gate
+# drives port registers, so it keeps to nets whose driver is near.
+proc within_reach {net driver x y span any_pin} {
+    set iterms [expr {$any_pin ? [$net getITerms] : [list $driver]}]
+    foreach iterm $iterms {
         lassign [iterm_point $iterm] px py
         if {abs($px - $x) + abs($py - $y) <= $span} { return 1 }
     }
     return 0
 }
 
-proc nearest_tree_net {x y arrival span} {
+proc nearest_tree_net {x y arrival span any_pin} {
     global tree_nets
     set best ""
     set best_error inf
     foreach tree $tree_nets {
         lassign $tree net driver
-        if {![within_reach $net $x $y $span]} continue
+        if {![within_reach $net $driver $x $y $span $any_pin]} continue
         set error [expr {abs([pin_arrival [iterm_name $driver]] - $arrival)}]
         if {$error < $best_error} {
             set best_error $error
@@ -137,7 +139,7 @@ proc net_arrival {net} {
 
 # A tap is a buffer beside some clock pins, fed from the ungated tree net that
 # brings the pins it measures closest to their target arrival.
-proc add_tap {name pins measured target span} {
+proc add_tap {name pins measured target span any_pin} {
     global taps dbu
     set tap_index [dict size $taps]
     lassign [iterm_point [lindex $pins 0]] x y
@@ -154,7 +156,7 @@ proc add_tap {name pins measured target span} {
         if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
     }
     if {$buffer eq "" || ![string match clock_tap_* [$buffer getName]]} { error "cts: no tap buffer on $name" }
-    dict set taps $name [list $buffer $measured $target $x $y $span]
+    dict set taps $name [list $buffer $measured $target $x $y $span $any_pin]
 }
 
 proc measured_arrival {pins} {
@@ -183,7 +185,7 @@ dict for {gate pins} $gated {
     set offset [expr {$tree_mean - [measured_arrival $pins]}]
     puts [format "cts: %s registers %.1f ps from the mean" $gate [expr {-$offset}]]
     if {abs($offset) <= 15.0} continue
-    add_tap $gate [list [[$block findInst $gate] findITerm CLK]] $pins $tree_mean [expr {150.0 * $dbu}]
+    add_tap $gate [list [[$block findInst $gate] findITerm CLK]] $pins $tree_mean [expr {150.0 * $dbu}] 0
 }
 
 # Each SRAM is clocked about 30 ps ahead of the registers within 30 um. That
@@ -210,9 +212,9 @@ dict for {name pins} $sram_groups {
     set registers [mean $times]
 
     # First guess: the tap buffer and its wire take about 25 ps.
-    set net [nearest_tree_net $x $y [expr {$registers - $lead - 25.0}] [expr {60.0 * $dbu}]]
+    set net [nearest_tree_net $x $y [expr {$registers - $lead - 25.0}] [expr {60.0 * $dbu}] 1]
     foreach iterm $pins { $iterm connect $net }
-    add_tap $name $pins [list [iterm_name [lindex $pins 0]]] [expr {$registers - $lead}] [expr {60.0 * $dbu}]
+    add_tap $name $pins [list [iterm_name [lindex $pins 0]]] [expr {$registers - $lead}] [expr {60.0 * $dbu}] 1
 }
 
 # Taps are measured and moved to another net up to three times.
@@ -220,11 +222,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
     set moved 0
     dict for {name tap} $taps {
-        lassign $tap buffer measured target x y span
+        lassign $tap buffer measured target x y span any_pin
         set offset [expr {$target - [measured_arrival $measured]}]
         if {abs($offset) <= 8.0 || $pass == 3} continue
         set input [$buffer findITerm A]
-        set net [nearest_tree_net $x $y [expr {[net_arrival [$input getNet]] + $offset}] $span]
+        set net [nearest_tree_net $x $y [expr {[net_arrival [$input getNet]] + $offset}] $span $any_pin]
         if {$net eq [$input getNet]} continue
         $input disconnect
         $input connect $net
