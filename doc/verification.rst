@@ -69,14 +69,16 @@ Run              Checks
 `host_race`      mid-batch host writes to a held live user record (SF alone changed: the
                  host SF is stored and the lane's POS, X and Y advance is kept), a held
                  finger record and the other half of a held finger word
-`user_start`     BATCH after a tick with RUN clear and in batches 1, 3 and 7; SF 0 written to
+`user_start`     BATCH after a tick with RUN clear and in batches 1, 3 and 8; SF 0 written to
                  a held live user stops it after that batch with its advance kept; a second
                  held user written SF 0 and then whole in the same hold keeps the host
-                 record, not the lane's write-back; that user and one activated mid-batch
-                 run first in batch START (BATCH + 2) with their own POS; a tag cleared
-                 while its bank has an active finger is set again at the next start of that
-                 user, and the finger's packets are zero in batches 2 to 5 and not zero
-                 from batch 6
+                 record, not the lane's write-back; that user and users 3, 4 and 7 to 127,
+                 written whole in batches 3 and 4 with their own code states, run first
+                 in batch START (BATCH + 3) with their own POS, and their records read
+                 back after batch 8 show three advances; those without fingers send zero
+                 packets; a tag cleared while its bank has an active finger is set again
+                 at the next start of that user, and the finger's packets are zero in
+                 batches 2 to 5 and not zero from batch 6
 `overrun`        a batch stalled by `sym_tready` flags its stale reads; a late batch of safe
                  reads is not flagged
 `one_bank`       every finger on one bank: ticks queue, TICK_LOST, stale flags, no deadlock
@@ -116,23 +118,60 @@ Script                                 Checks                                   
 4 Surviving mutants
 ===================
 
-The mutant draw of the sign-off command meets both bars (30 of 30 over all
-modules, one proved equivalent, and 16 of 20 in control logic). Four control
-mutants survive, and each is listed here with what it changes.
+The mutant draw of the sign-off command meets both bars. On the current
+testbench it catches 30 of 30 mutants over all modules (one more is proved
+equivalent) and 18 of 20 in control logic. The same draw on the previous
+testbench caught 29 of 30 and 17 of 20 and left four survivors. They are
+listed in the following table with what each changes and where it stands now.
+The figures come from `signoff run signoff/waggan_rake.toml --only mutants`,
+run after `--only lock,design,bench` had passed with all 12 runs.
 
 =========  =======================================================  ====================================================
 Mutant     Change                                                   State
 =========  =======================================================  ====================================================
-91, 97     a lane's finger registers also load on scan read         no port difference found by reasoning: every value is
-           returns while it waits for the finger's own record       reloaded before use; not proved (the tool's proof
-                                                                    timed out)
-103        a host table access is repeated, and a stray read's      would break the atomic record read only when a lane
-           answer reloads the high-half holding register            writes back the record within about 3 cycles of the
-                                                                    host's low-half read; no test reaches that window
-105        two lanes' user write-backs granted in one cycle both    no test found that makes two final write-backs meet
-           win                                                      in one cycle; a 64-user run over 3 batches did not
+21         bit 34 of the held-user register never sets, so user     caught by `user_start`, which now activates users 3,
+           34 written whole while RUN is set is not held for        4 and 8 to 127 while RUN is set; user 34 sends a
+           batch START                                              packet in batch 4, before batch START
+109        two lanes' user write-backs requested in one cycle are   caught by `user_start`; another lane's write-back
+           both granted, and so is a request made during another    lands in the record of user 87, whose next packet
+           write-back's read-modify-write                           carries position 111 instead of 70
+91, 96     a lane's `finger_active` register also loads on the      survive; no port difference is possible, as argued
+           lane's scan read returns (91) or in every cycle of       below, but it is not proved
+           WAIT (96)
 =========  =======================================================  ====================================================
 
-Survivors 12 and 15 (the crossing's idle handshake) were caught by a new part
-of the `fabric_reset` run: a record write held by the table clear is cut by a
-fabric reset, and the write and the next transfer must both take effect.
+Mutant 109 needs two lanes that ask for the user table in one cycle, or
+within the two cycles of another write-back's read-modify-write. Users
+without running fingers finish in dispatch order, four to five cycles apart on
+successive lanes, and no earlier run brought two requests closer than that.
+In `user_start`, one activated user in eight has two fingers on bank 3, and the
+lane that runs it falls out of step with the lanes running users without
+fingers. A probe of the scheduler's requests in a separate diagnostic build
+counted 16 user write-back requests in this run that had to wait for another
+one, 5 of them because another lane asked in the same cycle, and none in any
+other run. The probe is not part of the testbench. The mutant is caught by
+the packet position and the user records read back over AHB.
+
+The chips of `user_start` now arrive every 20 core cycles instead of 16. The
+run's longest batch takes about 3,600 cycles, and at 20 cycles a chip every
+batch still ends at least 1,500 cycles before the next tick, which the
+run's batch numbering relies on.
+
+Mutants 91 and 96 change only the cycles in which `finger_active` loads.
+The register is read only as bit 0 of the finger record written back, and
+every finger write-back follows the WAIT state of that same finger. WAIT ends
+in the cycle in which the finger's own record returns, and the register loads
+that record in this cycle under both mutants. From then until the write-back
+the lane is in STREAM and FINGER_WRITE with no read outstanding, because its
+16 scan reads all returned before PICK and its one record read has just
+returned, so no further return reaches it. The loads that mutant 96 adds in
+earlier WAIT cycles take zero read data, which is overwritten in the last one.
+Neither mutant can therefore change a port. The argument rests on the
+scheduler returning reads only to the lane that made them, so it does not hold
+for a lane taken alone. The sign-off tool's proof over the whole block stopped
+at its 20 s CPU limit without a result for both mutants.
+
+Mutants 12 and 15 of this draw (the crossing's idle handshake) are caught by
+a part of the `fabric_reset` run that was added for them earlier. A record
+write held by the table clear is cut by a fabric reset, and the write and the
+next transfer must both take effect.

@@ -2000,8 +2000,13 @@ module waggan_rake_tb;
   // Tick 0 is ignored with RUN clear, so batch k is the k-th to start and
   // BATCH.NUMBER equals k. Users 0 to 2 hold lanes 0 to 2 as in host_race.
   // User 5 has an active finger on bank 3 and an inactive one on bank 2, and
-  // user 6 is inactive with an active finger on bank 1.
-  localparam int START_LAST_BATCH = 7;
+  // user 6 is inactive with an active finger on bank 1. Users 3, 4 and 8 to
+  // 127 are activated in batches 3 and 4 and held for batch START.
+  // Every eighth of them has two fingers on bank 3. A lane that runs one falls
+  // out of step with the lanes running users without fingers, so user
+  // write-backs of two lanes often arrive in one cycle or during a write's
+  // read-modify-write.
+  localparam int START_LAST_BATCH = 8;
 
   // Batch number from the packet's leaving time. Every batch of this run ends
   // long before the next tick, so a packet belongs to the last tick before it.
@@ -2025,8 +2030,14 @@ module waggan_rake_tb;
     int          start_batch;
     int          written_after [int];
     int          first_batch [int];
+    int          start_users [$];
+    logic [63:0] start_records [int];
+    bit          waiting;
 
-    watchdog_limit = 50000;
+    watchdog_limit = 80000;
+    for (int user = 3; user < 128; user++)
+      if (!(user inside {5, 6, 7}))
+        start_users.push_back(user);
     fingers = '{16, 6, 4};
     power_up();
     for (int user = 0; user < 3; user++) begin
@@ -2041,6 +2052,13 @@ module waggan_rake_tb;
     record_write(finger_address(5, 8), finger_record(0, 1, 500, 16'h4000, 16'h4000, 19'h0));
     record_write(user_address(6), user_record(0, 30, 3, 25'h0000001, '1));
     record_write(finger_address(6, 0), finger_record(1, 0, 77, 16'h4000, 16'h0000, 19'h0));
+    foreach (start_users[i]) begin
+      int user = start_users[i];
+      if (user % 8 == 0)
+        for (int finger = 0; finger < 2; finger++)
+          record_write(finger_address(user, 3 * finger + user % 3),
+                       finger_record(1, 1, 2 * ((13 * user + 5 * finger) % 700) + 1, 16'h4000, 16'h4000, 19'h0));
+    end
     reg_expect(ADDR_TAGS, 32'hB, "TAGS after the setup writes");
     arm_packets();
     tick_skip = 1;
@@ -2050,7 +2068,7 @@ module waggan_rake_tb;
     wait_chips(800);
     reg_write(ADDR_CONTROL, 32'h1);
     reg_expect(ADDR_BATCH, 32'h0, "BATCH after a tick with RUN clear");
-    start_feed(SOURCE_RANDOM, 256 * START_LAST_BATCH + 800, 800, 16);
+    start_feed(SOURCE_RANDOM, 256 * START_LAST_BATCH + 800, 800, 20);
     wait_chips(1024);
     reg_expect(ADDR_BATCH, 32'h0000_4001, "BATCH in the first batch to start, at tick 1");
 
@@ -2073,7 +2091,7 @@ module waggan_rake_tb;
     reg_read(ADDR_BATCH, data);
     if (data !== 32'h0000_C003)
       fail($sformatf("BATCH %h in batch 3, expected 0000c003", data));
-    start_batch = int'(data[7:0]) + 2;
+    start_batch = int'(data[7:0]) + 3;
     reg_write(ADDR_START, 32'(start_batch));
     record_read(user_address(1), stopped_read);
     record_write(user_address(1), {stopped_read[63:3], 3'd0});
@@ -2111,10 +2129,31 @@ module waggan_rake_tb;
     if (tick_cycle.exists(4))
       fail("records after batch 3 read after tick 4, too late for the run");
 
+    // Activations while RUN is set, each with its own code state
+    foreach (start_users[i]) begin
+      int user = start_users[i];
+      start_records[user] = user_record(1 + user % 7, (user * 37) % 150, user % 8,
+                                        25'h0A5_5A5A ^ 25'(user * 32'h3_1F4B), 25'h1FF_FFFF ^ 25'(user << 11));
+      record_write(user_address(user), start_records[user]);
+      user_active[user]        = 1;
+      user_sf[user]            = 1 + user % 7;
+      user_next_position[user] = (user * 37) % 150;
+      user_packets[user]       = start_batch - 1;
+      written_after[user]      = 0;
+      first_batch[user]        = 0;
+    end
+    if (tick_cycle.exists(start_batch))
+      fail("activations ended after the tick of batch START, too late for the run");
+
     // Every active user through the last batch
-    while (user_packets[0] < START_LAST_BATCH || user_packets[2] < START_LAST_BATCH
-           || user_packets[5] < START_LAST_BATCH || user_packets[7] < START_LAST_BATCH)
+    waiting = 1;
+    while (waiting) begin
       @(negedge core_clk);
+      waiting = 0;
+      for (int user = 0; user < 128; user++)
+        if (user_active[user] && user_packets[user] < START_LAST_BATCH)
+          waiting = 1;
+    end
     while (core_cycle < last_packet_cycle + 400)
       @(negedge core_clk);
     for (int user = 0; user < 128; user++)
@@ -2137,6 +2176,8 @@ module waggan_rake_tb;
         fail($sformatf("user 5 packet of batch %0d not zero, its finger's bank is not valid then", number));
       if (user == 5 && (number < 2 || number >= 6) && log_zero[i])
         fail($sformatf("user 5 packet of batch %0d is zero, its finger must run once bank 3 is valid", number));
+      if (start_records.exists(user) && user % 8 != 0 && !log_zero[i])
+        fail($sformatf("user %0d packet of batch %0d not zero, the user has no active finger", user, number));
     end
     foreach (first_batch[user])
       if (first_batch[user] != start_batch)
@@ -2158,7 +2199,15 @@ module waggan_rake_tb;
     repeat (START_LAST_BATCH - start_batch + 1)
       user_expected = user_after_batch(user_expected);
     record_expect(user_address(7), user_expected, "user 7 after its batches from START");
-    reg_expect(ADDR_BATCH, 32'h0001_C007, "BATCH after batch 7");
+    foreach (start_users[i]) begin
+      user_expected = start_records[start_users[i]];
+      repeat (START_LAST_BATCH - start_batch + 1)
+        user_expected = user_after_batch(user_expected);
+      record_expect(user_address(start_users[i]), user_expected,
+                    $sformatf("user %0d after its batches from START", start_users[i]));
+    end
+    reg_expect(ADDR_BATCH, {12'h0, 12'(64 * START_LAST_BATCH), 8'(START_LAST_BATCH)},
+               "BATCH after the last batch");
     reg_expect(ADDR_TAGS, 32'h9, "TAGS at the end");
   endtask
 
