@@ -13,12 +13,13 @@ KLAYOUT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: spares cts global-route detail-route final gds views signoff-inputs route-image FORCE
+.PHONY: spares cts global-route detail-route eco final gds views signoff-inputs route-image FORCE
 
 spares:         $(FLOW_BUILD)/5_0_spares.odb
 cts:            $(FLOW_BUILD)/5_cts.odb
 global-route:   $(FLOW_BUILD)/5_1_grt.odb
 detail-route:   $(FLOW_BUILD)/5_2_route.odb
+eco:            $(FLOW_BUILD)/5_3_eco.odb
 final:          $(FLOW_BUILD)/6_final.odb
 gds:            $(FLOW_BUILD)/6_final.gds
 views:          $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
@@ -52,7 +53,10 @@ $(STAMPS)/global_route.md5: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(BACK
 $(STAMPS)/detail_route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL) FORCE
 	$(content_stamp)
 
-$(STAMPS)/final.md5: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+$(STAMPS)/eco.md5: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+	$(content_stamp)
+
+$(STAMPS)/final.md5: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
 	$(content_stamp)
 
 $(STAMPS)/views.md5: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
@@ -89,6 +93,9 @@ $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.md5
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.md5
 	$(call backend_openroad,detail_route,detail_route)
 
+$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
+	$(call backend_openroad,eco,eco)
+
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(call backend_openroad,final,final)
 
@@ -106,14 +113,14 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	mkdir -p $(FLOW_LOGS)
 	start=$$(date +%s); \
 	  GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@.part \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(@:.gds=.part.gds) \
 	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1; \
 	  status=$$?; \
 	  echo "gds $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/runtimes.txt; \
 	  tail -n 20 $(FLOW_LOGS)/gds.log; \
 	  test $$status -eq 0
 	! grep -E '^\[ERROR' $(FLOW_LOGS)/gds.log
-	mv $@.part $@
+	mv $(@:.gds=.part.gds) $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-load_design $build_dir/5_2_route.odb
+load_design $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 global_connect

@@ -1,0 +1,115 @@
+# ==============================================================================
+# eco.tcl    Timing repair on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+load_design $build_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Global-route parasitics missed the detours of the routed wires by up to
+# 80 ps on the bank enables, so repair starts from the extracted layout.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+}
+report_corners eco_before
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+
+# Every instance with its master, place and nets, to find what repair changes.
+proc instance_state {} {
+    global block
+    set state {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $state
+}
+
+remove_fillers
+set before [instance_state]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+
+# Case analysis is lifted so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+
+# Row fill goes back before routing, as in the detailed route stage.
+filler_placement -prefix FILL_ [physical_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
+global_connect
+
+# ------------------------------------------------------------------------------
+# Wires of changed nets
+# ------------------------------------------------------------------------------
+
+# A net loses its wires when any instance on it was added, removed, resized,
+# moved or reconnected, and global route then routes it again.
+set after [instance_state]
+set touched {}
+dict for {name data} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $data} continue
+    foreach net [lindex $data 3] { dict set touched $net 1 }
+    if {[dict exists $before $name]} {
+        foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+    }
+}
+dict for {name data} $before {
+    if {![dict exists $after $name]} {
+        foreach net [lindex $data 3] { dict set touched $net 1 }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/eco_drt_violations.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter 30
+
+write_db $build_dir/5_3_eco.odb
+
+set markers 0
+if {[file exists $report_dir/eco_drt_violations.rpt]} {
+    set handle [open $report_dir/eco_drt_violations.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "eco: $markers violations left by the router"
+report_area eco
