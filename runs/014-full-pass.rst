@@ -85,3 +85,55 @@ over the macros, carries a third of it (203,491 um) and M7 2% (12,780 um).
 The worst path at global routing runs from the scrambling-code register of
 lane 1 into the write data of finger table 1 (+4.6 ps). The finger tables are
 clocked about 30 ps ahead of their registers, which the write path pays for.
+
+4 Sign-off
+==========
+
+The final database (extracted -73.4 ps setup at SS and -5.8 ps hold at FF in
+the flow) was streamed to GDS and given to a whole `signoff run` in both
+modes at SS, TT and FF, on 6 threads in 40 minutes. Of 34 checks, 25 passed
+and four failed, as the following table shows. Antenna, frozen, rebuilt,
+levels and faults had nothing to judge.
+
+===========  ======  ==============================================================
+Check        Result  Figures
+===========  ======  ==============================================================
+slack        fail    setup -73.4 ps at func SS (250 of 17,118 endpoints, 4.72 ns in
+                     all), `stream_banks[4]` through the bank grant to
+                     `u_bank_0.u_macro/ce_in`; hold -6.8 ps at FF in both modes
+                     (5 endpoints), `scan_in[12]` to a despreader SI pin
+clocks       fail    port register skew 95.3 ps at SS against 43.4 ps (896 of 1,861
+                     port registers over), `u_thru_pipe.stage_a_side[27]` at 313.5 ps
+                     against a mean of 408.8 ps; clock slew 34.5 ps
+electrical   fail    42 pins over the 320 ps slew limit at SS, one pin 0.13 fF over
+                     its capacitance limit, in both modes
+record       error   no `runs/signoff.csv` yet
+drc, lvs     pass    no DRC violation (66,844 markers of the kind a stock block has);
+                     LVS traced metal to the cell pins, SRAMs as LEF pins
+ir, power    pass    1.97% (13.8 mV) static drop; 107.7 mW, 76.8 mW of it the SRAMs'
+                     stated figures (estimates)
+function     pass    bench, coverage (99.8% lines, 99.4% branches), mutants (100%,
+                     90% in control), gate simulation from random starts, equiv, rtl
+===========  ======  ==============================================================
+
+The worst setup paths start at registers far from the SRAM they drive, such
+as the bank request registers and the bank grant in the centre gap, and end
+at SRAM pins. The tree clocks those SRAMs about 30 ps ahead of the registers
+near them (R9), so the far registers meet a clock up to 107 ps earlier. The
+routed wires of these nets detour around the macro halos, with slews up to
+366 ps on pins that the global route estimate put well under the limit.
+
+The worst port register is a stage A sideband register under
+`u_side_gate_a`, whose tap came 33 ps before its target. But 896 of the 1,861
+port registers are over the bound, so the tree as a whole spreads them too
+widely (345 to 453 ps at SS). The sign-off bound of 5% of the period needs
+the port registers balanced as a group of their own, which the flow does not
+do yet.
+
+5 Not checked
+=============
+
+The timing views, LEF and SPEF were not written for this database, because
+the ECO stage that follows it changes it. The flow's own checks (scan shift,
+targets) ran on the global route database of this run (every target met,
+16 chains with all 7,894 flops shifted), not on the final one.

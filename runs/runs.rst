@@ -26,7 +26,15 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 010    as 004, back end    clock tree       +5.7      0         +8.6 FF    --        --         58,546    8,478
 011    as 010              global route     +5.0      0         +9.7 FF    0         --         58,825    8,499
 012    as 010              detail route     --        --        --         0         9,080      58,825    8,499
+013    as 010              detail route     --        --        --         0         1,611      58,825    8,499
+014    b0a0bec, 191fd39    sign-off         -73.4     -4,962    -6.8 FF    0         0          57,997    8,532
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
+
+Run 013 is the detailed route of run 011's global route with the port pins
+at layer width, stopped after five iterations. Run 014 is the first full pass
+of the current RTL to GDS and a whole sign-off run; its timing figures are
+those of the sign-off command with extracted parasitics, SS for setup and FF
+for hold, and its DRC count is the router's.
 
 Runs 010 to 012 are the back-end stages (spares, clock tree with SRAM clock
 taps, global route with repair, detailed route) on the run 004 placement.

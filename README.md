@@ -9,65 +9,71 @@ combined soft symbols leave on a 64-bit AXI4-Stream. A 512-bit decoder bus
 passes through the block in two register stages, and configuration is reached
 over AHB-Lite.
 
-![Placed layout](runs/waggan_rake_place.png)
+![Routed layout](runs/waggan_rake_route.png)
 
-**Status.** The design is not signed off. RTL, testbench, reference model,
-constraints and the flow through detailed placement are in place; clock tree,
-routing, GDS and the whole `signoff` run are open. What is closed and what is
-open is listed under Status below, with the run and commit of every figure.
+**Status.** The design is not signed off. It has been taken through every
+stage to GDS, and a whole `signoff` run in both modes passes 25 of its 34
+checks, DRC, LVS and IR drop among them. Setup at SS, hold at FF, the port
+register skew of `core_clk` and slew on 42 routed pins fail and stand in
+`signoff/pending` (run 014). The figures below come from commit 7576dc2 for
+the RTL and testbench and commit 191fd39 for the flow, unless a row says
+otherwise.
 
 ## Targets and results
 
 The specification's targets are listed against the measured results below.
-Figures come from the runs named, on the commits given in `runs/runs.rst`.
 SRAM timing and power rest on typical-only abstract views, so every figure
 that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles | bench `workload`, commit 6adef23 | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -1.8 ps placed, ideal clocks (goal before freeze: -43 ps) | run 005 | open |
-| fabric_clk setup | 2.5 ns | positive placed | run 005 | open until routed |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +29.1 ps placed, ideal clocks | run 005 | open until routed |
-| Port budgets and constraints | locked limits | early sign-off passes lock, placement, sdc, constrained, exceptions | `signoff --early`, run 004 | met before routing |
-| Outline | 2:1, long axis east-west | 288.36 x 143.10 um core | run 005 | met |
-| Utilization | 52% at the final stage | 49.1% placed | run 005 | open until routed |
-| Signal routing | M1 to M7 | set in the flow | not routed yet | open |
-| SLVT share | at most 32% of cells | 0% placed | run 005 | open until routed |
-| Static IR drop | at most 3% per rail | 27.7 mV VDD, 28.5 mV VSS (4.0%, 4.1%) at a guessed toggle rate | runs 003, 004 (estimate) | open |
-| Spare groups | >= 2% of cell area, every cell within 25 um | not in the landed flow | | open |
-| Cell count | about 48,000 placed | 51,510 placed without taps (49,572 synthesized) | run 005 | recorded |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | `signoff --only coverage`, commit 6bd5cd4 | met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20; four survivors listed in `doc/verification.rst` | `signoff --only mutants` on the bench of this commit's parent | met |
-| Crossings and structure | every crossing listed | pass on the placed netlist | `signoff --only structure,crossings` | met before routing |
-
+| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles | bench `workload` | met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -73.4 ps, 250 endpoints | sign-off, run 014 | open |
+| Hold, SS, TT and FF, both modes | >= 0 | -6.8 ps at FF, 5 endpoints | sign-off, run 014 | open |
+| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner | sign-off, run 014 | met |
+| Port register skew | within 5% of the period of the mean | 95.3 ps at SS, 896 of 1,861 registers over | sign-off, run 014 | open |
+| Slew, capacitance | Liberty and SDC limits | 42 pins over 320 ps, one 0.13 fF over | sign-off, run 014 | open |
+| Outline | 2:1, long axis east-west | 288.36 x 143.10 um core | run 014 | met |
+| Utilization | 52% at the final stage | 50.6% | sign-off, run 014 | met (52 +- 3%) |
+| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 014 | met |
+| SLVT share | at most 32% of cells | 0.9% | `check_targets`, run 014 | met |
+| Static IR drop | at most 3% per rail | 1.97% (13.8 mV) at 107.7 mW (estimate) | sign-off, run 014 | met |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation; metal traced to cell pins | sign-off, run 014 | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 99 groups, 2.18%, farthest cell 14.6 um | `check_targets`, run 014 | met |
+| Cell count | about 48,000 placed | 57,997 placed without taps (50,653 synthesized) | sign-off, run 014 | recorded |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 014 | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off, run 014 | met |
+| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 014 | met |
+| Crossings and structure | every crossing listed | pass | sign-off, run 014 | met |
 
 ## Status
 
-Closed: the specification, interface and review table; the RTL at full size
-(LANES = 3, chosen in `runs/lanes.rst`); the reference model and its scenario
-data; the testbench with eleven runs, all passing; the constraints for `func`
-and `shift`; the flow through detailed placement with scan stitched; the
-early sign-off run on the placed database; the own checks for the floorplan,
-the scan chains and the four-state simulation.
+Closed: the specification, interface and review table (R1 to R21); the RTL at
+full size (LANES = 3, chosen in `runs/lanes.rst`); the reference model and its
+scenario data; the testbench with twelve runs, all passing on the RTL and on
+the netlists; the constraints for `func` and `shift`; the flow from synthesis
+to GDS with scan, spares, grid, clock tree with SRAM clock taps, routing with
+no router marker, and the hand-off views; the own checks for the floorplan
+and well taps, the scan chains, the four-state simulation and the
+specification targets.
 
-The landing checks (`make check`) pass from a clean checkout in about 33
-minutes (run 006, commit 47f9e69) and repeat the placed figures exactly.
+Open, and listed in `signoff/pending`: setup at SS (-73.4 ps) on paths from
+far registers into the early-clocked SRAMs; hold at FF (-6.8 ps); the port
+register skew of `core_clk` (95.3 ps against 43.4 ps), which needs the port
+registers balanced as a group in the tree; slew on 42 routed pins. The ECO
+stage (`flow/eco.tcl`) repairs setup, hold and slew on the routed database
+from its extracted parasitics, and its first result is recorded in
+`runs/runs.rst` if it has finished. `runs/signoff.csv` is not written yet, so
+the sign-off check `record` has nothing to compare with. The B0 revision is
+open.
 
-Open, and not signed off: the clock tree, spare cells, routing, GDS and the
-hand-off views, whose scripts are in the repository but have not yet run
-through (runs 010 and 011 reached a tree with setup +5.7 ps and hold met at SS
-and FF, and a global route with no overflow, on the run 004 placement; the
-first detailed route was stopped at 9,080 markers after three iterations,
-most likely from port pins drawn wider than M4 to M7 allow, which global route
-now redraws; run 012); the whole
-`signoff` run in both modes; static IR drop, for
-which the placed estimate of run 003 misses 3% at a guessed toggle rate; gate
-simulation, equivalence and timing with parasitics, which need the final
-netlist; the B0 revision. The RTL is not frozen yet. The worst placed path
-runs from the `smp_tvalid` pin into the write staging (-1.8 ps), and a
-register on `smp_tvalid` ahead of its fanout in the ingress is the planned RTL
-change.
+The RTL is not frozen yet. The outline at 52% is given in the freeze
+section of `runs/014-full-pass.rst` once the last timing closure is in.
+
+The locked `cells = 96000` is twice the requirements' 48,000 planned cells, so
+the size check bounds synthesis at 144,000 cells rather than 72,000. Nothing
+fails on it (50,653 synthesized), so it is noted here and not listed as
+pending.
 
 ## Using the repository
 
@@ -81,7 +87,8 @@ NumPy and pytest runs the reference model.
 | `make check` | the landing checks: model tests, scenario data, lock, bench and mutants, flow through placement, early sign-off, floorplan check, four-state simulation (the test command) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make signoff` | the whole sign-off run |
+| `make gds views` | spares, clock tree, routing, ECO, final database, GDS, LEF, Liberty at SS, TT and FF, SPEF, netlist and SDC |
+| `make signoff` | everything above, the whole sign-off run, scan shift, targets and four-state simulation on the final database |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed files.
 
@@ -92,5 +99,8 @@ NumPy and pytest runs the reference model.
 | `doc/spec.rst` | the specification |
 | `doc/interface.rst` | ports, registers, access rules, reset behaviour |
 | `doc/microarchitecture.rst` | unit ports and handshakes |
+| `doc/floorplan.rst` | outline, macro row, pins, grid and clock entry |
+| `doc/verification.rst` | model, testbench runs, own checks and surviving mutants |
 | `doc/design_review.rst` | review findings and the runs that cover them |
+| `doc/integration.rst` | notes for chip integration |
 | `runs/runs.rst` | the table of flow runs and their records |
