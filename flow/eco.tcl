@@ -82,17 +82,21 @@ dict for {name data} $before {
         foreach net [lindex $data 3] { dict set touched $net 1 }
     }
 }
+puts "eco: [dict size $touched] nets touched"
+
+# Removing the wires of the touched nets alone left the router with 1.6
+# million markers in its first iteration, so every signal wire is removed
+# and the nets keep their guides.
 set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rerouted
     }
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+puts "eco: $rerouted wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
