@@ -27,7 +27,7 @@ View                   Content
 =====================  ================================================
 GDS                    the block's layout, kit cells as references
 LEF                    abstract: outline, pins, obstructions on M1 to M9
-Liberty                one file for each of the SS and FF corners
+Liberty                one file for each of the SS, TT and FF corners
 Netlist                the final Verilog netlist, scan included
 SPEF                   parasitics for each corner
 SDC                    the func and shift constraints

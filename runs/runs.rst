@@ -28,13 +28,17 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 012    as 010              detail route     --        --        --         0         9,080      58,825    8,499
 013    as 010              detail route     --        --        --         0         1,611      58,825    8,499
 014    b0a0bec, 191fd39    sign-off         -73.4     -4,962    -6.8 FF    0         0          57,997    8,532
+015    7576dc2, e29e363    sign-off         -73.4     -1,066    +0.9 FF    0         0          59,042    8,609
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass
 of the current RTL to GDS and a whole sign-off run; its timing figures are
 those of the sign-off command with extracted parasitics, SS for setup and FF
-for hold, and its DRC count is the router's.
+for hold, and its DRC count is the router's. Run 015 adds the ECO stage on
+the routed database of run 014 and is the run of record: its main sign-off
+figures are in `runs/signoff.csv`, which `signoff run --record` writes and
+the sign-off check `record` compares later runs with.
 
 Runs 010 to 012 are the back-end stages (spares, clock tree with SRAM clock
 taps, global route with repair, detailed route) on the run 004 placement.

@@ -61,7 +61,15 @@ case $design in
         netlist=$work/$stage.v
         cat > "$work/write_netlist.tcl" <<EOF
 read_db $design
-write_verilog $netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [\$lib getMasters] {
+        if {[string match {DECAP*} [\$master getName]] || [string match {FILLER*} [\$master getName]] || [string match {TAPCELL*} [\$master getName]]} {
+            lappend physical [\$master getName]
+        }
+    }
+}
+write_verilog -remove_cells \$physical $netlist
 EOF
         openroad -no_init -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
             || fail "openroad could not write the netlist of $design, see $work/write_netlist.log"

@@ -12,12 +12,12 @@ over AHB-Lite.
 ![Routed layout](runs/waggan_rake_route.png)
 
 **Status.** The design is not signed off. It has been taken through every
-stage to GDS, and a whole `signoff` run in both modes passes 25 of its 34
-checks, DRC, LVS and IR drop among them. Setup at SS, hold at FF, the port
-register skew of `core_clk` and slew on 42 routed pins fail and stand in
-`signoff/pending` (run 014). The figures below come from commit 7576dc2 for
-the RTL and testbench and commit 191fd39 for the flow, unless a row says
-otherwise.
+stage to GDS, and whole `signoff` runs in both modes pass all but three
+checks, DRC, LVS, IR drop, hold and the function checks among them. Setup at
+SS (-73.4 ps on 69 endpoints), the port register skew of `core_clk` and slew
+on routed pins fail and stand in `signoff/pending`. The figures below come
+from run 015: commit 7576dc2 for the RTL and testbench, commit e29e363 for
+the flow (run 014 is the same without the ECO stage).
 
 ## Targets and results
 
@@ -28,23 +28,24 @@ that involves an SRAM is an estimate.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles | bench `workload` | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -73.4 ps, 250 endpoints | sign-off, run 014 | open |
-| Hold, SS, TT and FF, both modes | >= 0 | -6.8 ps at FF, 5 endpoints | sign-off, run 014 | open |
-| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner | sign-off, run 014 | met |
-| Port register skew | within 5% of the period of the mean | 95.3 ps at SS, 896 of 1,861 registers over | sign-off, run 014 | open |
-| Slew, capacitance | Liberty and SDC limits | 42 pins over 320 ps, one 0.13 fF over | sign-off, run 014 | open |
-| Outline | 2:1, long axis east-west | 288.36 x 143.10 um core | run 014 | met |
-| Utilization | 52% at the final stage | 50.6% | sign-off, run 014 | met (52 +- 3%) |
-| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 014 | met |
-| SLVT share | at most 32% of cells | 0.9% | `check_targets`, run 014 | met |
-| Static IR drop | at most 3% per rail | 1.97% (13.8 mV) at 107.7 mW (estimate) | sign-off, run 014 | met |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation; metal traced to cell pins | sign-off, run 014 | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 99 groups, 2.18%, farthest cell 14.6 um | `check_targets`, run 014 | met |
-| Cell count | about 48,000 placed | 57,997 placed without taps (50,653 synthesized) | sign-off, run 014 | recorded |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 014 | met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off, run 014 | met |
-| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 014 | met |
-| Crossings and structure | every crossing listed | pass | sign-off, run 014 | met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -73.4 ps, 69 endpoints, 1.07 ns in all | sign-off, run 015 | open |
+| Hold, SS, TT and FF, both modes | >= 0 | +0.9 ps at FF (run 014: -6.8 ps before the ECO stage) | sign-off, run 015 | met |
+| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner | sign-off, run 015 | met |
+| Port register skew | within 5% of the period of the mean | 93.7 ps at SS, 896 of 1,861 registers over | sign-off, run 015 | open |
+| Slew, capacitance | Liberty and SDC limits | slew: 13 pins over 320 ps at SS (29 at FF), worst 408 ps; capacitance met | sign-off, run 015 | open |
+| Outline | 2:1, long axis east-west | 289.44 x 143.64 um core, 291.6 x 145.8 um die | sign-off, run 015 | met |
+| Utilization | 52% at the final stage | 50.8% | sign-off, run 015 | met (52 +- 3%) |
+| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 015 | met |
+| SLVT share | at most 32% of cells | 1.2% | `check_targets` on the final database, run 015 | met |
+| Static IR drop | at most 3% per rail | 1.97% (13.8 mV) at 108.0 mW (estimate) | sign-off, run 015 | met |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation; metal traced to cell pins | sign-off, run 015 | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 99 groups, 2.16%, farthest cell 14.6 um | `check_targets` on the final database, run 015 | met |
+| Scan | 16 chains, every flop in one | 7,894 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 015 | met |
+| Cell count | about 48,000 placed | 59,042 placed without taps (50,653 synthesized) | sign-off, run 015 | recorded |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 015 | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off, run 015 | met |
+| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 015 | met |
+| Crossings and structure | every crossing listed | pass | sign-off, run 015 | met |
 
 ## Status
 
@@ -57,18 +58,18 @@ no router marker, and the hand-off views; the own checks for the floorplan
 and well taps, the scan chains, the four-state simulation and the
 specification targets.
 
-Open, and listed in `signoff/pending`: setup at SS (-73.4 ps) on paths from
-far registers into the early-clocked SRAMs; hold at FF (-6.8 ps); the port
-register skew of `core_clk` (95.3 ps against 43.4 ps), which needs the port
-registers balanced as a group in the tree; slew on 42 routed pins. The ECO
-stage (`flow/eco.tcl`) repairs setup, hold and slew on the routed database
-from its extracted parasitics, and its first result is recorded in
-`runs/runs.rst` if it has finished. `runs/signoff.csv` is not written yet, so
-the sign-off check `record` has nothing to compare with. The B0 revision is
-open.
+Open, and listed in `signoff/pending`: setup at SS (-73.4 ps, 69 endpoints),
+58 of them the finger tables' write data, which each lane drives
+combinationally from its code-advance matrix across the block (run 015); the
+port register skew of `core_clk`, which needs the port registers balanced as
+a group in the tree; slew on routed pins. The B0 revision is open.
 
-The RTL is not frozen yet. The outline at 52% is given in the freeze
-section of `runs/014-full-pass.rst` once the last timing closure is in.
+The RTL is not frozen. Run 015 calls for one more RTL change, a register on
+each lane's record write data ahead of the finger-table ports, and the freeze
+with the final areas and the outline at 52% follows the run that takes it.
+The routed design of run 015 has 8,609 um2 of cells, 204 um2 of taps and
+12,299 um2 of macros on a core of 41,575 um2 (50.8%), so 52% would need a core
+of 40,600 um2, 285.0 x 142.5 um at 2:1, if the cell area held.
 
 The locked `cells = 96000` is twice the requirements' 48,000 planned cells, so
 the size check bounds synthesis at 144,000 cells rather than 72,000. Nothing
