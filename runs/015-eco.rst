@@ -96,7 +96,8 @@ late against their taps' target; they were not analysed further.
 ==========
 
 The whole `signoff run` of this database (both modes, SS, TT and FF, 8
-threads, 33 minutes) passed 25 checks, among them DRC, LVS, IR drop (1.97%),
+threads, 33 minutes) passed 25 checks, among them DRC (on 90 of the die's 450
+windows, which the command draws), LVS, IR drop (1.97%),
 routing, gate simulation, equivalence and mutants. Setup at SS, the port
 register skew and slew failed, and a pending row for hold at FF that this run
 no longer needed made the verdict FAIL rather than OPEN. The row was removed.
