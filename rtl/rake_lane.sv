@@ -27,6 +27,7 @@ module rake_lane
   output logic         rec_hold,
   output logic [10:0]  rec_index,
   output logic [63:0]  rec_wdata,
+  output logic [63:0]  rec_finger_wdata,
   input  logic         rec_grant,
   input  logic         rec_rvalid,
   input  logic [63:0]  rec_rdata,
@@ -600,7 +601,7 @@ module rake_lane
           end
         end
         // The write request goes out while the tail's last values are being
-        // registered. The record ports take rec_wdata only with the grant,
+        // registered. The finger tables take rec_finger_wdata only with the grant,
         // which is registered and so comes a cycle later at the earliest.
         STREAM: begin
           if (tail_resolve) begin
@@ -663,13 +664,23 @@ module rake_lane
     position_next = frame_wrap ? 8'd0 : user_position + 8'd1;
   end
 
+  // The two write data words are kept apart and neither depends on the state:
+  // the user table takes rec_wdata only from a lane in USER_WRITE, a finger
+  // table takes rec_finger_wdata only from a lane in FINGER_WRITE, so each
+  // macro's write data starts at registers of the lane and not at its code
+  // advance matrix or its state.
+  assign rec_wdata = {frame_wrap ? 25'h1ffffff : y_advanced,
+                      frame_wrap ? x_frame_start : x_advanced,
+                      user_pilot, position_next, user_spreading};
+  assign rec_finger_wdata = {finger_accumulator, finger_weight_q, finger_weight_i,
+                             finger_delay, finger_antenna, finger_active};
+
   always_comb begin
     rec_req = 1'b0;
     rec_write = 1'b0;
     rec_user = 1'b0;
     rec_hold = 1'b0;
     rec_index = {user_number, finger_index};
-    rec_wdata = {finger_accumulator, finger_weight_q, finger_weight_i, finger_delay, finger_antenna, finger_active};
     unique case (state)
       SCAN: begin
         rec_req = ~scan_requests[4];
@@ -689,9 +700,6 @@ module rake_lane
         rec_write = 1'b1;
         rec_user = 1'b1;
         rec_index = {4'd0, user_number};
-        rec_wdata = {frame_wrap ? 25'h1ffffff : y_advanced,
-                     frame_wrap ? x_frame_start : x_advanced,
-                     user_pilot, position_next, user_spreading};
       end
       IDLE, PICK, WAIT, STREAM, FINISH: begin
       end

@@ -229,6 +229,7 @@ module waggan_rake #(
   logic [LANES-1:0]         rec_hold;
   logic [LANES-1:0][10:0]   rec_index;
   logic [LANES-1:0][63:0]   rec_wdata;
+  logic [LANES-1:0][63:0]   rec_finger_wdata;
   logic [LANES-1:0]         rec_grant;
   logic [LANES-1:0]         rec_rvalid;
   logic [LANES-1:0][63:0]   rec_rdata;
@@ -280,6 +281,7 @@ module waggan_rake #(
         .rec_hold        (rec_hold[lane]),
         .rec_index       (rec_index[lane]),
         .rec_wdata       (rec_wdata[lane]),
+        .rec_finger_wdata(rec_finger_wdata[lane]),
         .rec_grant       (rec_grant[lane]),
         .rec_rvalid      (rec_rvalid[lane]),
         .rec_rdata       (rec_rdata[lane]),
@@ -371,6 +373,7 @@ module waggan_rake #(
       .rec_hold       (rec_hold),
       .rec_index      (rec_index),
       .rec_wdata      (rec_wdata),
+      .rec_finger_wdata(rec_finger_wdata),
       .rec_grant      (rec_grant),
       .rec_rvalid     (rec_rvalid),
       .rec_rdata      (rec_rdata),
