@@ -148,7 +148,8 @@ Port                           Dir   Function
 `rec_user`                     out   user table (else finger table)
 `rec_hold`                     out   a read that starts a hold of the record
 `rec_index[10:0]`              out   finger record 16u + k, or user u in [6:0]
-`rec_wdata[63:0]`              out   write data, taken by the scheduler in the `rec_grant` cycle
+`rec_wdata[63:0]`              out   user write-back (code state advanced), taken by the user-table port in its read cycle
+`rec_finger_wdata[63:0]`       out   finger record from the finger registers, taken by a finger-table port in the `rec_grant` cycle
 `rec_grant`                    in    pulse: request taken, never in the cycle the request rises
 `rec_rvalid`                   in    pulse: read data, exactly two cycles after the grant
 `rec_rdata[63:0]`              in

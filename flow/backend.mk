@@ -44,19 +44,19 @@ endef
 $(STAMPS)/spares.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/scan_chains.txt flow/spares.tcl flow/platform.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/cts.md5: $(FLOW_BUILD)/5_0_spares.odb flow/cts.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+$(STAMPS)/cts.md5: $(FLOW_BUILD)/5_0_spares.odb flow/cts.tcl flow/port_skew.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
 	$(content_stamp)
 
-$(STAMPS)/global_route.md5: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+$(STAMPS)/global_route.md5: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/port_skew.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
 	$(content_stamp)
 
 $(STAMPS)/detail_route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL) FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco.md5: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+$(STAMPS)/eco.md5: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/port_skew.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
 	$(content_stamp)
 
-$(STAMPS)/final.md5: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
+$(STAMPS)/final.md5: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/port_skew.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE
 	$(content_stamp)
 
 $(STAMPS)/views.md5: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(BACKEND_TCL) constraints/waggan_rake_func.sdc FORCE

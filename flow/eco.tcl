@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 load_design $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 
@@ -19,6 +20,7 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_route.spef
 }
 report_corners eco_before
+report_port_skew eco_before ss core_clk 43.4
 
 # ------------------------------------------------------------------------------
 # Snapshot
@@ -47,7 +49,7 @@ set before [instance_state]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
 # Case analysis is lifted so that the shift paths keep their hold repair.

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 load_design $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
@@ -33,5 +34,6 @@ foreach corner $corners {
 }
 
 report_tree final
+report_port_skew final ss core_clk 43.4
 report_corners final
 report_area final

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 load_design $build_dir/5_cts.odb
 set block [ord::get_db_block]
 
@@ -92,7 +93,7 @@ report_corners grt_first
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
 # Case analysis is lifted so that the shift paths keep their hold repair.
@@ -126,6 +127,7 @@ puts "global_route: no antenna rules in the technology LEF, repair_antennas not 
 
 estimate_parasitics -global_routing
 report_tree grt
+report_port_skew grt ss core_clk 43.4
 report_corners grt
 report_area grt
 
