@@ -130,6 +130,20 @@ SRAMs' 50 ps input hold. After the tree is built, the flow sets
 `clock_tree_built` and reads the SDC again, so that the port budgets count from
 the mean clock arrival.
 
+Port budgets count from the mean latency of all `core_clk` registers, so every
+register on a port path (1,860 of them) must be clocked within 5% of the
+period (43.4 ps) of that mean. `flow/port_skew.tcl` finds these registers from
+the ports through the logic and measures latency as the SDC's helper does,
+midway between the early and late arrival at SS. The tree stage gives each
+clock gate of the through-bus a tap buffer on the tree net that brings its
+registers closest to the mean, settles the taps over six passes (a tap never
+returns to a net it has tried, and ends on the net where it measured best),
+and then moves ungated port registers beyond 15 ps of the mean to a leaf net
+within 30 um whose registers arrive closer. The ECO stage repeats the leaf
+moves with extracted parasitics for port registers beyond 25 ps, within the
+same clock gate's branch and 25 um. Global route, ECO and final report the
+spread (`*_port_skew.rpt`).
+
 5 Power grid
 ============
 
