@@ -118,13 +118,16 @@ Script                                 Checks                                   
 4 Surviving mutants
 ===================
 
-The mutant draw of the sign-off command meets both bars. On the current
-testbench it catches 30 of 30 mutants over all modules (one more is proved
-equivalent) and 18 of 20 in control logic. The same draw on the previous
-testbench caught 29 of 30 and 17 of 20 and left four survivors. They are
-listed in the following table with what each changes and where it stands now.
-The figures come from `signoff run signoff/waggan_rake.toml --only mutants`,
-run after `--only lock,design,bench` had passed with all 12 runs.
+The mutant draw of the sign-off command meets both bars. The draw depends on
+the RTL, and the change that split each lane's record write data (the finger
+tables now take `rec_finger_wdata`) gave a new one. On it the testbench catches
+30 of 30 mutants over all modules (one more is proved equivalent) and 19 of 20
+in control logic. The figures come from `signoff run signoff/waggan_rake.toml
+--only coverage,mutants` at commit 5cf04b0, after `--only lock,design,bench`
+had passed with all 12 runs. The draw before that change caught 30 of 30 and
+18 of 20, and the one before it 29 of 30 and 17 of 20. The survivors of these
+draws are listed in the following table with what each changes and where it
+stands now.
 
 =========  =======================================================  ====================================================
 Mutant     Change                                                   State
@@ -138,6 +141,9 @@ Mutant     Change                                                   State
 91, 96     a lane's `finger_active` register also loads on the      survive; no port difference is possible, as argued
            lane's scan read returns (91) or in every cycle of       below, but it is not proved
            WAIT (96)
+90 (new    `state == WAIT` stuck at 1 in the load of lane 1's       survives; the same change as 91 (the register loads
+draw)      `finger_active`, so it loads on every read return        on scan read returns too), so the argument below
+                                                                    covers it, and it is not proved either
 =========  =======================================================  ====================================================
 
 Mutant 109 needs two lanes that ask for the user table in one cycle, or
@@ -157,7 +163,7 @@ run's longest batch takes about 3,600 cycles, and at 20 cycles a chip every
 batch still ends at least 1,500 cycles before the next tick, which the
 run's batch numbering relies on.
 
-Mutants 91 and 96 change only the cycles in which `finger_active` loads.
+Mutants 91, 96 and 90 (new draw) change only the cycles in which `finger_active` loads.
 The register is read only as bit 0 of the finger record written back, and
 every finger write-back follows the WAIT state of that same finger. WAIT ends
 in the cycle in which the finger's own record returns, and the register loads
