@@ -47,106 +47,40 @@ set before [instance_state]
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# Port registers
+# Clock cells
 # ------------------------------------------------------------------------------
 
-# With extracted parasitics, a port register beyond 25 ps of the mean latency
-# moves to a leaf net of the same clock gate, or of none, whose driver stands
-# within 25 um and whose registers arrive closest to the mean, at most four
-# onto one net. Its new latency is about that of the registers already on the
-# net, which stand within a few micrometres of it.
-proc clock_domain {net} {
-    global domain_of
-    set name [$net getName]
-    if {[dict exists $domain_of $name]} { return [dict get $domain_of $name] }
-    set domain ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set domain [$inst getName]
-        } else {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set domain [clock_domain [$input getNet]]
+# Run 016 moved port registers to other leaf nets here. Their new branches
+# reached up to 80 um on M2 and M3, two leaf buffers moved in legalization,
+# 55 clock nets grew, and hold at FF fell from -8.5 to -47.8 ps. The tree is
+# now left as routed: its buffers, taps and gates are held in place while the
+# repair is legalized.
+proc clock_instances {} {
+    global block
+    set found {}
+    set frontier {}
+    foreach port {core_clk fabric_clk} { lappend frontier [[$block findBTerm $port] getNet] }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match SDF* [$master getName]]} continue
+                if {[dict exists $found [$inst getName]]} continue
+                dict set found [$inst getName] $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                 }
             }
         }
+        set frontier $next
     }
-    dict set domain_of $name $domain
-    return $domain
+    return [dict values $found]
 }
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc iterm_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc swap_port_leaves {window reach limit} {
-    global block domain_of
-    set dbu [$block getDbUnitsPerMicron]
-    set domain_of {}
-    lassign [register_latency_table core_clk ss] latency mean
-    set ports [port_register_pins core_clk $latency]
-
-    # Leaf nets: clock nets that drive registers, with their registers' mean.
-    set leaf_pins {}
-    dict for {pin time} $latency {
-        set net [[$block findITerm $pin] getNet]
-        dict lappend leaf_pins [$net getName] $time
-    }
-    set leaves {}
-    dict for {name times} $leaf_pins {
-        set net [$block findNet $name]
-        set driver [net_driver $net]
-        if {$driver eq ""} continue
-        set leaf_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-        lappend leaves [list $net [iterm_center $driver] $leaf_mean [clock_domain $net]]
-    }
-
-    set added {}
-    set moved 0
-    set left 0
-    foreach pin $ports {
-        set offset [expr {[dict get $latency $pin] - $mean}]
-        if {abs($offset) <= $window} continue
-        set iterm [$block findITerm $pin]
-        set current [$iterm getNet]
-        set domain [clock_domain $current]
-        lassign [iterm_center $iterm] x y
-        set best ""
-        set best_error [expr {abs($offset) - 10.0}]
-        foreach leaf $leaves {
-            lassign $leaf net point leaf_mean leaf_domain
-            if {$leaf_domain ne $domain || [$net getName] eq [$current getName]} continue
-            if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $limit} continue
-            lassign $point dx dy
-            if {abs($dx - $x) + abs($dy - $y) > $reach * $dbu} continue
-            set error [expr {abs($leaf_mean - $mean)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $net
-            }
-        }
-        if {$best eq ""} { incr left; continue }
-        $iterm disconnect
-        $iterm connect $best
-        dict incr added [$best getName]
-        incr moved
-    }
-    puts [format "eco: mean latency %.1f ps; %d port registers beyond %.1f ps moved to another leaf net, %d without a better one" \
-        $mean $moved $window $left]
-}
-
-swap_port_leaves 25.0 25.0 4
-report_port_skew eco_swapped ss core_clk 43.4
+set clock_cells [clock_instances]
+puts "eco: [llength $clock_cells] clock tree cells held in place"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -160,7 +94,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 
+foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 detailed_placement
+foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Row fill goes back before routing, as in the detailed route stage.
