@@ -139,10 +139,10 @@ clock gate of the through-bus a tap buffer on the tree net that brings its
 registers closest to the mean, settles the taps over six passes (a tap never
 returns to a net it has tried, and ends on the net where it measured best),
 and then moves ungated port registers beyond 15 ps of the mean to a leaf net
-within 30 um whose registers arrive closer. The ECO stage repeats the leaf
-moves with extracted parasitics for port registers beyond 25 ps, within the
-same clock gate's branch and 25 um. Global route, ECO and final report the
-spread (`*_port_skew.rpt`).
+within 30 um whose registers arrive closer. Global route, ECO and final
+report the spread (`*_port_skew.rpt`). The routed tree is not changed: leaf
+moves in the ECO stage (run 016) lengthened 55 clock nets and cost 40 ps of
+hold, and the ECO stage now holds every clock cell in place.
 
 5 Power grid
 ============
