@@ -11,16 +11,17 @@ over AHB-Lite.
 
 ![Routed layout](runs/waggan_rake_route.png)
 
-**Status.** The design is not signed off. It has been taken through every
-stage to GDS, and whole `signoff` runs in both modes pass all but three
-checks, DRC, LVS, IR drop, hold and the function checks among them. Setup at
-SS (-73.4 ps on 69 endpoints), the port register skew of `core_clk` and slew
-on routed pins fail and stand in `signoff/pending`. The whole run of record
-ended FAIL only because the pending list still held a hold row that it no
-longer needed; with that row removed, a rerun of the slack, electrical and
-clocks checks on the same database ends with all three OPEN. The figures
-below come from run 015: commit 7576dc2 for the RTL and testbench, commit
-e29e363 for the flow (run 014 is the same without the ECO stage).
+**Status.** The design is not signed off. The RTL is frozen at commit
+5cf04b0. Run 016 took it from an empty build folder through every stage to
+GDS and a whole `signoff` run in both modes: 25 checks pass, DRC, LVS, IR
+drop, the port register skew of `core_clk` and the function checks among
+them; setup at SS (-122.4 ps), hold (-47.8 ps at FF), clock pin slew at TT
+and slew on routed pins fail and stand in `signoff/pending`. Before its ECO
+stage the routed block missed setup by 27.9 ps and hold by 8.5 ps; the ECO
+stage's leaf moves of port registers lengthened 55 clock nets and caused the
+larger misses, and the flow no longer makes them (commit 06ecbfd). The
+figures below come from run 016: commit 5cf04b0 for the RTL and testbench,
+commit 40dd383 for the flow.
 
 ## Targets and results
 
@@ -31,24 +32,25 @@ that involves an SRAM is an estimate.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles | bench `workload` | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -73.4 ps, 69 endpoints, 1.07 ns in all | sign-off, run 015 | open |
-| Hold, SS, TT and FF, both modes | >= 0 | +0.9 ps at FF (run 014: -6.8 ps before the ECO stage) | sign-off, run 015 | met |
-| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner | sign-off, run 015 | met |
-| Port register skew | within 5% of the period of the mean | 93.7 ps at SS, 896 of 1,861 registers over | sign-off, run 015 | open |
-| Slew, capacitance | Liberty and SDC limits | slew: 13 pins over 320 ps at SS (29 at FF), worst 408 ps; capacitance met | sign-off, run 015 | open |
-| Outline | 2:1, long axis east-west | 289.44 x 143.64 um core, 291.6 x 145.8 um die | sign-off, run 015 | met |
-| Utilization | 52% at the final stage | 50.8% | sign-off, run 015 | met (52 +- 3%) |
-| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 015 | met |
-| SLVT share | at most 32% of cells | 1.2% | `check_targets` on the final database, run 015 | met |
-| Static IR drop | at most 3% per rail | 1.97% (13.8 mV) at 108.0 mW (estimate) | sign-off, run 015 | met |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation in the 90 of 450 windows the deck ran on; LVS traced metal to cell pins, SRAMs as LEF pins | sign-off, run 015 | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 99 groups, 2.16%, farthest cell 14.6 um | `check_targets` on the final database, run 015 | met |
-| Scan | 16 chains, every flop in one | 7,894 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 015 | met |
-| Cell count | about 48,000 placed | 59,042 placed without taps (50,653 synthesized) | sign-off, run 015 | recorded |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 015 | met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off, run 015 | met |
-| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 015 | met |
-| Crossings and structure | every crossing listed | pass | sign-off, run 015 | met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | -122.4 ps, 82 endpoints, 2.62 ns in all (-27.9 ps before the ECO stage) | sign-off, run 016 | open |
+| Hold, SS, TT and FF, both modes | >= 0 | -47.8 ps at FF, -28.0 ps at TT, -10.3 ps at SS (-8.5 ps at FF before the ECO stage; run 015: +0.9 ps) | sign-off, run 016 | open |
+| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner | sign-off, run 016 | met |
+| Port register skew | within 5% of the period of the mean | 42.9 ps against 43.4 ps | sign-off, run 016 | met |
+| Clock pin slew | at most 60 ps at TT | 64.4 ps on 4 of 7,895 pins | sign-off, run 016 | open |
+| Slew, capacitance | Liberty and SDC limits | slew: 127 pins over 320 ps at SS (69 at FF), worst 604 ps; capacitance met | sign-off, run 016 | open |
+| Outline | 2:1, long axis east-west | 289.44 x 143.64 um core, 291.6 x 145.8 um die | sign-off, run 016 | met |
+| Utilization | 52% at the final stage | 51.24% | sign-off, run 016 | met (52 +- 3%) |
+| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 016 | met |
+| SLVT share | at most 32% of cells | 0.6% | `check_targets` on the final database, run 016 | met |
+| Static IR drop | at most 3% per rail | 1.97% (13.8 mV) at 108.8 mW (estimate) | sign-off, run 016 | met |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation in the 90 of 450 windows the deck ran on; LVS traced metal to cell pins, SRAMs as LEF pins | sign-off, run 016 | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 100 groups, 2.14%, farthest cell 14.6 um | `check_targets` on the final database, run 016 | met |
+| Scan | 16 chains, every flop in one | 7,895 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 016 | met |
+| Cell count | about 48,000 placed | 61,808 placed without taps (50,642 synthesized) | sign-off, run 016 | recorded |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 016 | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off, run 016 | met |
+| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 016 | met |
+| Crossings and structure | every crossing listed | pass | sign-off, run 016 | met |
 
 ## Status
 
@@ -61,22 +63,34 @@ no router marker, and the hand-off views; the own checks for the floorplan
 and well taps, the scan chains, the four-state simulation and the
 specification targets.
 
-Open, and listed in `signoff/pending`: setup at SS (-73.4 ps, 69 endpoints),
-58 of them the finger tables' write data, which each lane drives
-combinationally from its code-advance matrix across the block (run 015); the
-port register skew of `core_clk`, which needs the port registers balanced as
-a group in the tree; slew on routed pins. The B0 revision is open.
+Open, and listed in `signoff/pending` (run 016): setup at SS (-122.4 ps, 82
+endpoints) and hold (-47.8 ps at FF), both made much worse by the ECO stage's
+leaf moves of port registers, which lengthened 55 clock nets (before that
+stage: -27.9 ps and -8.5 ps); clock pin slew at TT on 4 pins of the
+lengthened leaf nets; slew over 320 ps on 69 to 127 routed pins, up from 13 to
+29 in run 015, not yet traced. The flow after run 016 makes no leaf moves and
+holds the routed tree in place (commit 06ecbfd); no run of it has finished
+yet. The SRAM clock taps of run 016 ended 10 to 20 ps after the registers
+around banks 1 to 3 and finger tables 2 and 3 instead of 30 ps ahead, which
+cost hold buffers. The B0 revision is open.
 
-The RTL is not frozen. Run 015 calls for one more RTL change, a register on
-each lane's record write data ahead of the finger-table ports, and the freeze
-with the final areas and the outline at 52% follows the run that takes it.
-The routed design of run 015 has 8,609 um2 of cells, 204 um2 of taps and
-12,299 um2 of macros on a core of 41,575 um2 (50.8%), so 52% would need a core
-of 40,600 um2, 285.0 x 142.5 um at 2:1, if the cell area held.
+**RTL freeze.** The RTL is frozen at commit 5cf04b0, the last change being the
+split of each lane's record write data that run 015 called for (the finger
+tables take `rec_finger_wdata` from the finger registers, the user table
+`rec_wdata`). After it, the finger tables' write data is no longer among the
+failing endpoints, and the misses that remain are closure work. From here an
+RTL change needs a reason from a report, a review or a failing test. The
+routed design of run 016 (commit 5cf04b0 for the RTL, 40dd383 for the flow)
+measures 8,799.8 um2 of cells (61,808 placed, without taps), 203.8 um2 of
+taps and 12,299.2 um2 of macros, 21,302.8 um2 in all, on a core of 289.44 x
+143.64 um (41,575.2 um2), a utilization of 51.24%. At 52% the core would be
+40,967 um2: 286.2 x 143.1 um at 2:1 (530 rows), which gives 52.01%. That
+outline is the one proposed for the limits; the committed floorplan keeps
+289.44 x 143.64 um until it is adopted.
 
 The locked `cells = 96000` is twice the requirements' 48,000 planned cells, so
 the size check bounds synthesis at 144,000 cells rather than 72,000. Nothing
-fails on it (50,653 synthesized), so it is noted here and not listed as
+fails on it (50,642 synthesized in run 016), so it is noted here and not listed as
 pending.
 
 ## Using the repository
