@@ -735,11 +735,12 @@ def compare(arguments):
                 expressions[net] = source("flop", register_name(driver[0]), driver[1] == "Q")
                 continue
             value = second_values.get(net)
-            if value is not None and key(value) in available[context]:
-                expressions[net] = source("a0", choose(available[context][key(value)], first), False)
-                continue
-            if value is not None and key(~value) in available[context]:
-                expressions[net] = source("a0", choose(available[context][key(~value)], first), True)
+            candidates = []
+            if value is not None:
+                candidates = [(other, False) for other in available[context].get(key(value), [])] \
+                    + [(other, True) for other in available[context].get(key(~value), [])]
+            if candidates:
+                expressions[net] = source("a0", *choose(candidates, first))
                 continue
             if not driver or driver[0] not in second.netlist.cells:
                 fail(f"B0 net {net} has no driver and no A0 twin")
@@ -797,9 +798,12 @@ def compare(arguments):
     print(f"b0_cones: {len(targets)} rectified nets, {len(copied)} B0 gates in the patch, {len(inputs)} inputs")
 
 
-def choose(nets, model):
-    """Of A0 nets with one function, the one nearest its source: the fewest
-    buffers, inverters and repair cells behind it."""
+def choose(candidates, model):
+    """Of A0 nets that carry one function in either polarity, the one nearest
+    its source: the fewest buffers, inverters and repair cells behind it, so
+    that the patch reads a request register's own output rather than the
+    buffer and inverter after it (155 ps at SS on run 029's A0). The true
+    polarity wins a tie. Returns the net and whether it is inverted."""
     def depth(net):
         steps = 0
         while steps < 20:
@@ -807,12 +811,12 @@ def choose(nets, model):
             if not driver or driver[0] not in model.netlist.cells:
                 return steps
             cell, pins = model.netlist.cells[driver[0]]
-            if not re.match(r"(BUF|HB)", cell):
+            if not re.match(r"(BUF|HB|INV)", cell):
                 return steps
             net = pins.get("A")
             steps += 1
         return steps
-    return sorted(nets, key=lambda net: (depth(net), len(net), net))[0]
+    return sorted(candidates, key=lambda item: (depth(item[0]), item[1], len(item[0]), item[0]))[0]
 
 
 # ------------------------------------------------------------------------------

@@ -136,8 +136,12 @@ puts "b0_route_eco: [llength $detached] changed nets marked for global routing, 
 
 # Without -allow_congestion the incremental router would destroy the wires of
 # every net across an overflowed edge. The patch's own overflow is left to the
-# detailed router, which may move the neighbours it meets.
-global_route -end_incremental -allow_congestion -verbose \
+# detailed router, which may move the neighbours it meets. Resistance-aware
+# routing keeps the patch's nets near their half perimeter: on run 026's A0
+# the plain router took the 110 changed nets to 5,116 um of global routes
+# (grant_valid[0] 310 um over a 30 um half perimeter) and the routed nets to
+# 4,428 um against 2,090 um of half perimeters; resistance-aware, 4,618 um.
+global_route -end_incremental -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $report_dir/b0_route_congestion.rpt
 
 # Guide length

@@ -60,15 +60,16 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { dict set tie_nets [$net getName] $net }
 }
 
+# Grid groups are of the regular threshold, the grant groups of the super-low.
 set kinds {
-    INV   {INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R}
-    NAND2 {NAND2x2_ASAP7_75t_R NAND2x1_ASAP7_75t_R}
-    NOR2  {NOR2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R}
-    AOI21 {AOI21x1_ASAP7_75t_R}
-    OAI21 {OAI21x1_ASAP7_75t_R}
-    AOI22 {AOI22x1_ASAP7_75t_R}
-    OAI22 {OAI22x1_ASAP7_75t_R}
-    XOR2  {XOR2x1_ASAP7_75t_R}
+    INV   {INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx2_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
+    NAND2 {NAND2x2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_SL}
+    NOR2  {NOR2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x2_ASAP7_75t_SL}
+    AOI21 {AOI21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_SL}
+    OAI21 {OAI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_SL}
+    AOI22 {AOI22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_SL}
+    OAI22 {OAI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_SL}
+    XOR2  {XOR2x1_ASAP7_75t_R XOR2x1_ASAP7_75t_SL}
     FLOP  {SDFHx1_ASAP7_75t_R}
 }
 set kind_of {}
@@ -284,10 +285,12 @@ proc wanted_point {item} {
 set dbu [$block getDbUnitsPerMicron]
 set weak_penalty   [expr {3.0 * $dbu}]
 set weak_masters   {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R}
+# A gate of the regular threshold counts 3 um further than a super-low one.
+set slow_penalty   [expr {3.0 * $dbu}]
 set narrow_penalty [expr {2.0 * $dbu}]
 
 proc take_spare {item point} {
-    global items free chosen weak_penalty weak_masters narrow_penalty
+    global items free chosen weak_penalty weak_masters narrow_penalty slow_penalty
     lassign $point x y
     set kind [lindex [dict get $items $item] 0]
     if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} { error "b0_eco: no free $kind spare left" }
@@ -298,7 +301,9 @@ proc take_spare {item point} {
         if {$tracks == 0} continue
         lassign [centre $inst] cx cy
         set cost [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {[[$inst getMaster] getName] in $weak_masters} { set cost [expr {$cost + $weak_penalty}] }
+        set master_name [[$inst getMaster] getName]
+        if {$master_name in $weak_masters} { set cost [expr {$cost + $weak_penalty}] }
+        if {$kind ne "FLOP" && [string match *_R $master_name]} { set cost [expr {$cost + $slow_penalty}] }
         if {$tracks == 1} { set cost [expr {$cost + $narrow_penalty}] }
         if {$cost < $pick_cost} {
             set pick $inst

@@ -34,6 +34,33 @@ set group_cells {
     tie     TIELOx1_ASAP7_75t_R
 }
 
+# Groups at the grant logic hold the gates of the B0 round-robin grant, more
+# of each kind and at the super-low threshold: the patch reads the lane
+# requests and drives the grant nets within the cycle, where A0's own grant
+# path keeps a few tens of picoseconds at SS. On run 026's A0, x1 gates of the
+# regular threshold from ten groups of the grid kind missed it by 1,050 ps
+# routed (run 030), and by 162 ps with ideal clocks at placement.
+set grant_group_cells {
+    flop    SDFHx1_ASAP7_75t_R
+    nand2_0 NAND2x2_ASAP7_75t_SL
+    nand2_1 NAND2x2_ASAP7_75t_SL
+    nor2_0  NOR2x2_ASAP7_75t_SL
+    nor2_1  NOR2x2_ASAP7_75t_SL
+    inv_0   INVx2_ASAP7_75t_SL
+    inv_1   INVx4_ASAP7_75t_SL
+    inv_2   INVx4_ASAP7_75t_SL
+    aoi21   AOI21x1_ASAP7_75t_SL
+    oai21_0 OAI21x1_ASAP7_75t_SL
+    oai21_1 OAI21x1_ASAP7_75t_SL
+    aoi22_0 AOI22x1_ASAP7_75t_SL
+    aoi22_1 AOI22x1_ASAP7_75t_SL
+    oai22_0 OAI22x1_ASAP7_75t_SL
+    oai22_1 OAI22x1_ASAP7_75t_SL
+    xor2    XOR2x1_ASAP7_75t_SL
+    nand3   NAND3x1_ASAP7_75t_SL
+    tie     TIELOx1_ASAP7_75t_R
+}
+
 set columns      14
 set rows_of_grid 7
 set reach        25.0
@@ -42,9 +69,9 @@ set reach        25.0
 set add_reach    22.0
 # The B0 round-robin grant took 64 spare gates and 3 spare flops on run 017,
 # and with four groups at the grant its loop ran through x1 gates 35 to 55 um
-# away and missed the cycle by 424 ps. Ten groups stand there now, in rings
-# of 6 and 12 um.
-set grant_groups 10
+# away and missed the cycle by 424 ps. Eight groups of the grant kind stand
+# within a few microns of the grant cells now, beside the grid's own.
+set grant_groups 8
 
 # ------------------------------------------------------------------------------
 # Free rows
@@ -90,30 +117,29 @@ for {set row 0} {$row < $rows_of_grid} {incr row} {
     }
 }
 
-# The grant logic is found from the write-request registers that open it: their
-# own cells and two levels of gates behind them.
-set grant_cells {}
-set frontier {}
+# The grant logic is found by its module instance: the grant's own cells and
+# the cells one net away, which are the lane request and write enable
+# registers that it reads and the bank enable gates that it drives. The write
+# request registers alone (the earlier query) centre 16 um off the grant
+# cells, among the lane read registers.
+set grant_core {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_arbiter\.wr_(valid|enable)} [$inst getName]]} { lappend frontier $inst }
+    if {[string match u_arbiter.u_grant/* [$inst getName]]} { lappend grant_core $inst }
 }
-if {![llength $frontier]} { error "spares: no write-request registers under u_arbiter" }
-for {set depth 0} {$depth < 3} {incr depth} {
-    set next {}
-    foreach inst $frontier {
-        if {[lsearch -exact $grant_cells $inst] >= 0} continue
-        lappend grant_cells $inst
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && ![string match SDF* [$master getName]] && ![$master isBlock]} {
-                    lappend next [$load getInst]
-                }
+if {![llength $grant_core]} { error "spares: no cell under u_arbiter.u_grant" }
+set grant_cells $grant_core
+foreach inst $grant_core {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[[$neighbour getMaster] isBlock] || [lsearch -exact $grant_cells $neighbour] >= 0} continue
+            if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
+                lappend grant_cells $neighbour
             }
         }
     }
-    set frontier $next
 }
 set grant_x 0.0
 set grant_y 0.0
@@ -124,20 +150,19 @@ foreach inst $grant_cells {
 }
 set grant_x [expr {$grant_x / [llength $grant_cells]}]
 set grant_y [expr {$grant_y / [llength $grant_cells]}]
-puts [format "spares: grant logic of %d cells centred at %.1f %.1f um" [llength $grant_cells] \
-    [expr {$grant_x / $dbu}] [expr {$grant_y / $dbu}]]
+puts [format "spares: grant logic of %d cells and %d neighbours centred at %.1f %.1f um" [llength $grant_core] \
+    [expr {[llength $grant_cells] - [llength $grant_core]}] [expr {$grant_x / $dbu}] [expr {$grant_y / $dbu}]]
 
-# Groups stand around the grant logic, which the B0 arbitration replaces.
+# Grid targets are of the grid kind; the grant groups stand in a ring of
+# 4 um round the grant logic, which the B0 arbitration replaces.
+set targets [lmap target $targets { list {*}$target grid }]
 set near_grant 0
-foreach target $targets {
-    lassign $target x y
-    if {hypot($x - $grant_x, $y - $grant_y) < 0.7 * $reach * $dbu} { incr near_grant }
-}
-foreach {dx dy} {-6 -6 6 -6 -6 6 6 6 -12 0 12 0 0 -12 0 12 -12 -12 12 -12 -12 12 12 12} {
+foreach {dx dy} {-4 -2 4 -2 -4 2 4 2 0 -5 0 5 -8 0 8 0} {
     if {$near_grant >= $grant_groups} break
-    lappend targets [nearest_row_point [expr {$grant_x + $dx * $dbu}] [expr {$grant_y + $dy * $dbu}]]
+    lappend targets [list {*}[nearest_row_point [expr {$grant_x + $dx * $dbu}] [expr {$grant_y + $dy * $dbu}]] grant]
     incr near_grant
 }
+if {$near_grant < $grant_groups} { error "spares: $near_grant grant groups placed, $grant_groups wanted" }
 
 # Cells out of reach of every target get a group of their own.
 set cell_points {}
@@ -164,7 +189,7 @@ proc farthest_uncovered {points targets limit} {
 
 set limit [expr {$add_reach * $dbu}]
 while {[llength [set point [farthest_uncovered $cell_points $targets $limit]]]} {
-    lappend targets [nearest_row_point {*}$point]
+    lappend targets [list {*}[nearest_row_point {*}$point] grid]
 }
 puts "spares: [llength $targets] groups, $near_grant near the grant logic"
 
@@ -188,10 +213,10 @@ set spares {}
 set untouchable {}
 set index 0
 foreach target $targets {
-    lassign $target x y
+    lassign $target x y group_kind
     set group "spare_$index"
     set tie_net [odb::dbNet_create $block ${group}_low]
-    foreach {kind master_name} $group_cells {
+    foreach {kind master_name} [expr {$group_kind eq "grant" ? $grant_group_cells : $group_cells}] {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} { error "spares: no master $master_name" }
         set inst [odb::dbInst_create $block $master ${group}_$kind]
