@@ -538,8 +538,8 @@ gates and a scan flop are placed after global placement on a grid, with at
 least 2% of the cell area and every standard cell within 25 um of a group.
 Eight groups of a second kind stand within about 8 um of the bank grant
 module: two of each gate kind that the B0 grant maps onto, at the super-low
-threshold, so that the B0 grant can meet the single cycle from the lane
-request registers to the bank enables that A0's own grant holds.
+threshold, and no flop, so that the B0 grant can meet the single cycle from
+the lane request registers to the bank enables that A0's own grant holds.
 
 The block places about 61,000 standard cells, not the 48,000 first planned.
 The final database of run 018 holds the cells listed in the following table.

@@ -34,14 +34,17 @@ set group_cells {
     tie     TIELOx1_ASAP7_75t_R
 }
 
-# Groups at the grant logic hold the gates of the B0 round-robin grant, more
-# of each kind and at the super-low threshold: the patch reads the lane
-# requests and drives the grant nets within the cycle, where A0's own grant
-# path keeps a few tens of picoseconds at SS. On run 026's A0, x1 gates of the
-# regular threshold from ten groups of the grid kind missed it by 1,050 ps
-# routed (run 030), and by 162 ps with ideal clocks at placement.
+# Groups of a second kind stand at the grant logic and hold the gates of the
+# B0 round-robin grant: two of each kind that its patch maps onto, at the
+# super-low threshold. The patch reads the lane requests and drives the grant
+# nets within the cycle, where A0's own grant keeps a few tens of picoseconds
+# at SS; from ten groups of the grid kind (x1, regular threshold) it missed by
+# 1,050 ps routed on run 026's A0 (run 030). They hold no flop, so that the
+# clock tree's sinks stay those of the grid: with a flop each, the tree and
+# its balance on global routes came out 19 ps later on average and took 1,018
+# hold buffers where run 029 took 337 (run 033). The B0 flops come from the
+# grid groups around them.
 set grant_group_cells {
-    flop    SDFHx1_ASAP7_75t_R
     nand2_0 NAND2x2_ASAP7_75t_SL
     nand2_1 NAND2x2_ASAP7_75t_SL
     nor2_0  NOR2x2_ASAP7_75t_SL
@@ -60,6 +63,7 @@ set grant_group_cells {
     nand3   NAND3x1_ASAP7_75t_SL
     tie     TIELOx1_ASAP7_75t_R
 }
+set grant_kind_groups 8
 
 set columns      14
 set rows_of_grid 7
@@ -69,9 +73,9 @@ set reach        25.0
 set add_reach    22.0
 # The B0 round-robin grant took 64 spare gates and 3 spare flops on run 017,
 # and with four groups at the grant its loop ran through x1 gates 35 to 55 um
-# away and missed the cycle by 424 ps. Eight groups of the grant kind stand
-# within a few microns of the grant cells now, beside the grid's own.
-set grant_groups 8
+# away and missed the cycle by 424 ps. Ten groups stand there now, in rings
+# of 6 and 12 um.
+set grant_groups 10
 
 # ------------------------------------------------------------------------------
 # Free rows
@@ -117,29 +121,30 @@ for {set row 0} {$row < $rows_of_grid} {incr row} {
     }
 }
 
-# The grant logic is found by its module instance: the grant's own cells and
-# the cells one net away, which are the lane request and write enable
-# registers that it reads and the bank enable gates that it drives. The write
-# request registers alone (the earlier query) centre 16 um off the grant
-# cells, among the lane read registers.
-set grant_core {}
+# The grant logic is found from the write-request registers that open it: their
+# own cells and two levels of gates behind them.
+set grant_cells {}
+set frontier {}
 foreach inst [$block getInsts] {
-    if {[string match u_arbiter.u_grant/* [$inst getName]]} { lappend grant_core $inst }
+    if {[regexp {^u_arbiter\.wr_(valid|enable)} [$inst getName]]} { lappend frontier $inst }
 }
-if {![llength $grant_core]} { error "spares: no cell under u_arbiter.u_grant" }
-set grant_cells $grant_core
-foreach inst $grant_core {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {[[$neighbour getMaster] isBlock] || [lsearch -exact $grant_cells $neighbour] >= 0} continue
-            if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
-                lappend grant_cells $neighbour
+if {![llength $frontier]} { error "spares: no write-request registers under u_arbiter" }
+for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+        if {[lsearch -exact $grant_cells $inst] >= 0} continue
+        lappend grant_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && ![string match SDF* [$master getName]] && ![$master isBlock]} {
+                    lappend next [$load getInst]
+                }
             }
         }
     }
+    set frontier $next
 }
 set grant_x 0.0
 set grant_y 0.0
@@ -150,19 +155,20 @@ foreach inst $grant_cells {
 }
 set grant_x [expr {$grant_x / [llength $grant_cells]}]
 set grant_y [expr {$grant_y / [llength $grant_cells]}]
-puts [format "spares: grant logic of %d cells and %d neighbours centred at %.1f %.1f um" [llength $grant_core] \
-    [expr {[llength $grant_cells] - [llength $grant_core]}] [expr {$grant_x / $dbu}] [expr {$grant_y / $dbu}]]
+puts [format "spares: grant logic of %d cells centred at %.1f %.1f um" [llength $grant_cells] \
+    [expr {$grant_x / $dbu}] [expr {$grant_y / $dbu}]]
 
-# Grid targets are of the grid kind; the grant groups stand in a ring of
-# 4 um round the grant logic, which the B0 arbitration replaces.
-set targets [lmap target $targets { list {*}$target grid }]
+# Groups stand around the grant logic, which the B0 arbitration replaces.
 set near_grant 0
-foreach {dx dy} {-4 -2 4 -2 -4 2 4 2 0 -5 0 5 -8 0 8 0} {
+foreach target $targets {
+    lassign $target x y
+    if {hypot($x - $grant_x, $y - $grant_y) < 0.7 * $reach * $dbu} { incr near_grant }
+}
+foreach {dx dy} {-6 -6 6 -6 -6 6 6 6 -12 0 12 0 0 -12 0 12 -12 -12 12 -12 -12 12 12 12} {
     if {$near_grant >= $grant_groups} break
-    lappend targets [list {*}[nearest_row_point [expr {$grant_x + $dx * $dbu}] [expr {$grant_y + $dy * $dbu}]] grant]
+    lappend targets [nearest_row_point [expr {$grant_x + $dx * $dbu}] [expr {$grant_y + $dy * $dbu}]]
     incr near_grant
 }
-if {$near_grant < $grant_groups} { error "spares: $near_grant grant groups placed, $grant_groups wanted" }
 
 # Cells out of reach of every target get a group of their own.
 set cell_points {}
@@ -189,9 +195,54 @@ proc farthest_uncovered {points targets limit} {
 
 set limit [expr {$add_reach * $dbu}]
 while {[llength [set point [farthest_uncovered $cell_points $targets $limit]]]} {
-    lappend targets [list {*}[nearest_row_point {*}$point] grid]
+    lappend targets [nearest_row_point {*}$point]
 }
 puts "spares: [llength $targets] groups, $near_grant near the grant logic"
+set targets [lmap target $targets { list {*}$target grid }]
+
+# The grant-kind groups stand round the grant as its module instance finds
+# it: the grant's own cells and the cells one net away, which are the lane
+# request and write enable registers that it reads and the gates that take
+# its grants to the bank enables. The write-request registers above centre
+# 16 um off the grant cells, among the lane read registers. The groups come
+# after every grid group, so that the grid's names and places stay as before.
+set grant_core {}
+foreach inst [$block getInsts] {
+    if {[string match u_arbiter.u_grant/* [$inst getName]]} { lappend grant_core $inst }
+}
+if {![llength $grant_core]} { error "spares: no cell under u_arbiter.u_grant" }
+set patch_cells $grant_core
+foreach inst $grant_core {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[[$neighbour getMaster] isBlock] || [lsearch -exact $patch_cells $neighbour] >= 0} continue
+            if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
+                lappend patch_cells $neighbour
+            }
+        }
+    }
+}
+set patch_x 0.0
+set patch_y 0.0
+foreach inst $patch_cells {
+    set box [$inst getBBox]
+    set patch_x [expr {$patch_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set patch_y [expr {$patch_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set patch_x [expr {$patch_x / [llength $patch_cells]}]
+set patch_y [expr {$patch_y / [llength $patch_cells]}]
+puts [format "spares: grant module of %d cells and %d neighbours centred at %.1f %.1f um" [llength $grant_core] \
+    [expr {[llength $patch_cells] - [llength $grant_core]}] [expr {$patch_x / $dbu}] [expr {$patch_y / $dbu}]]
+set placed_kind 0
+foreach {dx dy} {-4 -2 4 -2 -4 2 4 2 0 -5 0 5 -8 0 8 0} {
+    if {$placed_kind >= $grant_kind_groups} break
+    lappend targets [list {*}[nearest_row_point [expr {$patch_x + $dx * $dbu}] [expr {$patch_y + $dy * $dbu}]] grant]
+    incr placed_kind
+}
+if {$placed_kind < $grant_kind_groups} { error "spares: $placed_kind grant-kind groups, $grant_kind_groups wanted" }
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -309,6 +360,7 @@ dict for {chain record} $chains {
 set followers {}
 dict for {group cells} $spares {
     set flop [$block findInst ${group}_flop]
+    if {$flop eq "NULL"} continue
     lassign [$flop getLocation] x y
     set best {}
     set best_distance inf
@@ -423,6 +475,7 @@ set share [expr {100.0 * $spare_area / $cell_area}]
 set handle [open $build_dir/reports/spares.rpt w]
 puts $handle [format "%-28s %8d" "groups" [dict size $spares]]
 puts $handle [format "%-28s %8d" "groups near grant logic" $grant_reach]
+puts $handle [format "%-28s %8d" "grant-kind groups" $placed_kind]
 puts $handle [format "%-28s %8.1f um2" "spare area" $spare_area]
 puts $handle [format "%-28s %8.1f um2" "cell area with spares" $cell_area]
 puts $handle [format "%-28s %8.2f %%" "spare share" $share]

@@ -44,16 +44,19 @@ Three things took run 030's patch over that:
 2 Spare plan
 ============
 
-`flow/spares.tcl` now finds the grant by its module instance
-(`u_arbiter.u_grant`) and the cells one net away from it, which centres the
-grant at (137.5, 89.8) um on run 029's placement, and stands eight groups of
-a grant kind in a ring within about 8 um of that point. A grant group holds
+`flow/spares.tcl` keeps the grid groups of run 029 as they were, and after
+them stands eight groups of a grant kind in a ring within about 8 um of the
+grant as its module instance (`u_arbiter.u_grant`) and the cells one net away
+find it: (137.5, 89.8) um on run 029's placement. A grant-kind group holds
 two of each gate kind the patch maps onto (NAND2x2, NOR2x2, AOI22x1, OAI22x1,
-OAI21x1, with AOI21x1, XOR2x1, NAND3x1, INVx2 and two INVx4), at the
-super-low threshold, and a scan flop. The grid keeps its groups of the grid
-kind. On run 029's placement this gave 106 groups (as before), 2.53% of the
-cell area, farthest cell 14.4 um from a group; the grant groups legalized
-within 128 to 146 um in x and 84 to 96 um in y.
+OAI21x1, INVx4), with AOI21x1, XOR2x1, NAND3x1 and INVx2, all at the
+super-low threshold, and no flop: the B0 flops come from the grid groups
+round them. A first version gave each grant-kind group a scan flop and put
+the groups in place of the grid's ten rings at the grant; section 5 shows why
+it was dropped. On run 029's placement the plan gives 114 groups, 2.68% of
+the cell area, farthest cell 14.4 um from a group, the scan chains of run
+029 unchanged, and 16 grid cells moved by legalization beside the new
+groups.
 
 The mapper (`flow/b0_eco.tcl`) counts a spare of the regular threshold 3 um
 further than a super-low one. The cone comparison (`eco/b0_cones.py`) reads
@@ -83,7 +86,8 @@ A0, eight grant groups, tree, propagated clocks    +54.2         +40.2         +
 B0, eight grant groups, register taps, tree        +88.5         +97.4         +93.4
 =================================================  ============  ============  ============
 
-The register taps gave a plan of 69 gates (16 NOR2, 12 OAI22, 18 INV), for
+Rows with eight groups other than the flop-less one are the first version
+of section 2. The register taps gave a plan of 69 gates (16 NOR2, 12 OAI22, 18 INV), for
 which six grant groups were too few: its gates spilled onto regular grid
 groups 20 um away. With eight groups of the richer kind the B0 grant paths
 read 40 to 60 ps more slack than A0's own grant on the same tree database.
@@ -91,15 +95,15 @@ Run 030's placement-parasitics figure (-161.8 ps) against its routed one
 (-1,049.7 ps) shows how much routing and slew took from that patch; A0's own
 grant lost 2 to 23 ps from the tree stage to the routed block.
 
-4 A0 with the new spares, to global route
-=========================================
+4 First version to global route
+===============================
 
-The new spare stage on run 029's placement, then the tree and global route
+The first version's spare stage on run 029's placement, then the tree and global route
 stages of the working tree on four threads (run 029 used ten, and runs
 repeat only at one thread count):
 
 =========================  ===========  ============================
-Figure (flow, SS)          Run 029      New spares, 4 threads
+Figure (flow, SS)          Run 029      First version, 4 threads
 =========================  ===========  ============================
 Tree stage setup WNS       +3.6 ps      +11.8 ps
 Tree stage hold WNS, FF    +6.8 ps      +6.4 ps
@@ -119,9 +123,48 @@ from the thread count.
 5 Run 029's spares on four threads
 ==================================
 
-(Not yet read when this record was written.)
+The tree and global route stages from run 029's own spare database, on four
+threads, repeat run 029 figure for figure (tree +3.6 / +6.8 ps FF, first
+global route -186.1 ps, after repair +16.7 ps, hold +4.2 ps FF, port
+registers +28.7 ps). The thread count is not the difference: the grant
+groups with their flops are. With them, the tree's balance on global routes
+moved 111 and 29 registers to other leaves (run 029: 174 and 94), the
+core_clk mean latency at global route came out 427.6 ps (run 029: 408.6
+ps), and hold repair added 1,018 buffers (run 029: 337), most on the
+through-bus input registers; their legalization moved cells by up to 18 um,
+and the routes after it read -39.3 ps where setup repair had ended at +21.5
+ps.
 
-6 B0 global routes
+The grant groups therefore hold no flop now, and come after every grid
+group, so that the grid's names, places, flops and scan chains stay those
+of run 029 (section 6).
+
+6 Flop-less grant groups to global route
+=======================================
+
+The committed plan, run 029's placement, tree and global route stages on
+four threads:
+
+=========================  ===========  =============  ==============
+Figure (flow, SS)          Run 029      First version  Committed plan
+=========================  ===========  =============  ==============
+Tree stage setup WNS       +3.6 ps      +11.8 ps       +3.6 ps
+Tree stage hold WNS, FF    +6.8 ps      +6.4 ps        +6.8 ps
+First global route WNS     -186.1 ps    -140.6 ps      -172.5 ps
+Global route WNS           +16.7 ps     -39.3 ps       +1.5 ps
+Global route hold, FF      +4.2 ps      +7.9 ps        -10.7 ps
+Hold buffers at GR         337          1,018          410
+Port registers, GR         +28.7 ps     +23.4 ps       +20.7 ps
+core_clk mean latency, GR  408.6 ps     427.6 ps       421.6 ps
+=========================  ===========  =============  ==============
+
+The tree stage repeats run 029's figures. At global route the committed plan
+ends 15.2 ps short of run 029's setup and 14.9 ps short of its hold at FF,
+with a small TNS (-11.5 ps); in run 029 the ECO stages after routing took
+-62.9 ps to +1.6 ps and mended hold. A detailed route of it on four threads
+was started; its figures, if any, are in section 8.
+
+7 B0 global routes
 ==================
 
 Global routing only, on run 030's patched database (`5_eco.odb`), changed
@@ -142,9 +185,15 @@ keep the patch near its half perimeters but leave overflow to the detailed
 router, which moves A0 neighbours to mend it; no detailed route of those
 variants was run.
 
-7 Open
+8 Detailed route of the committed plan
+======================================
+
+(Running when this record was written.)
+
+9 Open
 ======
 
 - None of this is routed: the B0 figures above are placement estimates, and
-  whether A0 closes with the new spares is known only from a full run.
+  whether A0 closes with the new spares is known only from a full run. At
+  global route it stands 15 ps behind run 029 in setup and hold.
 - The B0 detailed route with fewer congestion iterations was not tried.
