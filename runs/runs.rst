@@ -45,6 +45,8 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 029    5cf04b0, dd0d599    sign-off         +1.6      0         +7.8 FF    2         0          60,066    8,701
 030    B0 patch, 579bc22   B0 sign-off      -1,049.7  -96,630   +5.4 FF    0         0          60,058    8,698
 031    5cf04b0, dd0d599    ECO route        +1.6      0         +3.1 FF    --        0          --        --
+032    5cf04b0, bdd30db    sign-off         +1.6      0         +7.8 FF    2         0          60,066    8,701
+033    as 029, c4dc062     global route     +1.5      0         -10.7 FF   --        --         --        --
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Run 013 is the detailed route of run 011's global route with the port pins
@@ -75,13 +77,20 @@ database; its figures are the flow's, since it had no sign-off run.
 Run 027 routes the B0 patch on run 026's final database with A0's
 neighbouring wires free to move; its DRC count is the router's markers when
 it was stopped after ten passes.
+Run 032 is `make signoff` in one run from an empty build folder in a fresh
+clone of commit bdd30db, unchanged during the run: it repeats run 029 figure
+for figure and ends `SIGNOFF PASS waggan_rake: 28 passed`, with the own
+scripts passing; its B0 steps were stopped at B0 routing. It is the run of
+record, and the `runs/signoff.csv` it wrote equals the committed one. Run
+033 is placement and global-route trials of a spare plan for the B0 grant on
+run 029's databases, on four threads; its row is the committed plan at
+global route (flow figures; overflow and cells not read).
 Run 029 is `make signoff` from an empty build folder in a fresh clone,
 moved from commit c30b569 to dd0d599 during detailed routing (the two differ
 only in the ECO route script); up to the swap stage it repeats run 026
 figure for figure, and its ECO route stage sizes the drivers of slew misses
-and moves the one clock pin reached across a macro. It is the run of record,
-its figures are in `runs/signoff.csv`, and its overflow is the global
-route's, as run 026's.
+and moves the one clock pin reached across a macro. It was the run of record
+until run 032, and its overflow is the global route's, as run 026's.
 Run 028 takes run 026's spares database through the tree stage with the
 registers reached across a macro moved at the tree stage, and was stopped
 at global route. Run 030 is run 027 run to its end: B0 routed with no

@@ -11,29 +11,26 @@ over AHB-Lite.
 
 ![Routed layout, run 029](runs/waggan_rake_route.png)
 
-**Status.** A0 is signed off on run 029's database: `SIGNOFF PASS
-waggan_rake: 28 passed` (the repeated sign-off run below). The RTL is frozen at commit 5cf04b0, and
-the outline is fixed at the figures of that freeze (core 286.09 x 143.10 um,
-die 41,871.5 um2). Run 029 is the run of record: `make signoff` with an
-empty build folder in a fresh clone, through every stage to GDS and the
-hand-off views, the whole `signoff` run in both modes at SS, TT and FF, and
-the own scripts. The clone started at commit c30b569 and was moved to
-dd0d599 during detailed routing; the two differ only in the ECO route script,
-which no earlier stage reads, so every stage ran on dd0d599's inputs (see
-`runs/029-clean.rst`). That sign-off run ended `SIGNOFF FAIL` with 26 checks
-passed and no design check failing: its only failing items were the two
-`signoff/pending` rows for slew and clock pin slew, under which nothing
-failed any more. With the rows removed (commit 2ce8403), the sign-off run
-was repeated on the same build and ended `SIGNOFF PASS waggan_rake: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-A clean `make signoff` at that commit, which would give the verdict in one
-run, has not been run. Setup (+1.6 ps at SS) and
-hold (+7.8 ps at FF) are met in every mode and corner, as are slew (worst
-319.2 ps), clock pin slew (45.7 ps at TT), port skew, IR drop, DRC, LVS,
-routing and the function checks, and the own scripts pass. The figures below
-come from run 029 (flow at commit dd0d599, the repeated sign-off run at
-2ce8403). The B0 revision routes clean but misses setup by about a
-nanosecond (run 030), so B0 is not signed off and release 1.0 is not made.
+**Status.** A0 is signed off: `make signoff`, run once from a fresh clone of
+commit bdd30db with an empty build folder (run 032, `runs/032-clean.rst`),
+ended its sign-off run with `SIGNOFF PASS waggan_rake: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
+scripts of that `make signoff` passed on the final database (scan shift,
+targets, four-state run). The RTL is frozen at commit 5cf04b0, and the
+outline is fixed at the figures of that freeze (core 286.09 x 143.10 um,
+die 41,871.5 um2). Setup (+1.6 ps at SS) and hold (+7.8 ps at FF) are met in
+every mode and corner, as are slew (worst 319.2 ps), clock pin slew (45.7 ps
+at TT), port skew, IR drop, DRC, LVS, routing and the function checks. The
+figures below come from run 032 (commit bdd30db), which repeated run 029
+figure for figure; `runs/signoff.csv` is the file that run 032's sign-off
+run wrote, equal to the one committed from run 029.
+
+B0 is not signed off and release 1.0 is not made. The commits after bdd30db
+change the A0 spare plan for B0 (eight groups of super-low-threshold gates
+at the bank grant, run 033) and the B0 mapper; A0 at the current commit has
+been taken only to global route on four threads (+1.5 ps setup, -10.7 ps
+hold at FF, against run 029's +16.7 and +4.2 ps), not through routing, the
+ECO stages or sign-off. The A0 of record is therefore bdd30db's.
 
 ## Targets and results
 
@@ -44,25 +41,25 @@ that involves an SRAM is an estimate.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles (B0: 63,059) | bench `workload` | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | met at SS, TT and FF in both modes: +1.6 ps at SS, +129.1 ps at TT, +187.4 ps at FF (-62.9 ps on the routed block before its ECO stages) | sign-off, run 029 | met |
-| Hold, SS, TT and FF, both modes | >= 0 | met in every mode and corner: +31.9 ps at SS, +16.7 ps at TT, +7.8 ps at FF | sign-off, run 029 | met |
-| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner (shift +575.3 ps at SS) | sign-off, run 029 | met |
-| Port register skew | within 5% of the period of the mean | 33.8 ps at SS against 43.4 ps, no port register over (31.4 ps at TT, 30.4 ps at FF) | sign-off, run 029 | met |
-| Clock pin slew | at most 60 ps at TT | 45.7 ps at TT, no pin over (run 026: 78.9 ps on 1 of 7,901 pins) | sign-off, run 029 | met |
-| Slew, capacitance | Liberty and SDC limits | slew: no pin over 320 ps at SS, TT or FF, worst 319.2 ps at SS (run 026: 62 pins, 357.3 ps); capacitance: worst 22.2 fF against 23.04 fF | sign-off, run 029 | met |
-| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 288.25 x 145.26 um die, 41,871.5 um2 | sign-off, run 029 | met |
-| Utilization | 52% at the final stage | 51.79% | `check_targets`, run 029 | met (52 +- 3%) |
-| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 029 | met |
-| SLVT share | at most 32% of cells | 1.2% | `check_targets`, run 029 | met |
-| Static IR drop | at most 3% per rail | 1.92% (13.4 mV) at 108.9 mW (estimate) | sign-off, run 029 | met |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation in the 87 of 435 windows the deck ran on; LVS traced metal to cell pins, SRAMs as LEF pins, no open or short | sign-off, run 029 | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 106 groups, ten at the grant, 2.29%, farthest cell 14.5 um | `check_targets`, run 029 | met |
-| Scan | 16 chains, every flop in one | 7,901 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 029 | met |
-| Cell count | about 48,000 placed | 60,066 placed without taps: 46,946 synthesized, 1,428 port buffers, 4,219 repair (4 of them the ECO route stage's slew repeaters, which run 029's final report counted as synthesized), 1,598 tree, 4,391 hold, 1,484 spare | final report, run 029 | recorded |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 029 | met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (18 of 20 in the first sign-off run of the same build) | sign-off, run 029 | met |
-| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 029 | met |
-| Crossings and structure | every crossing listed | pass | sign-off, run 029 | met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | met at SS, TT and FF in both modes: +1.6 ps at SS, +129.1 ps at TT, +187.4 ps at FF (-62.9 ps on the routed block before its ECO stages) | sign-off, run 032 | met |
+| Hold, SS, TT and FF, both modes | >= 0 | met in every mode and corner: +31.9 ps at SS, +16.7 ps at TT, +7.8 ps at FF | sign-off, run 032 | met |
+| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner (shift +575.3 ps at SS) | sign-off, run 032 | met |
+| Port register skew | within 5% of the period of the mean | 33.8 ps at SS against 43.4 ps, no port register over (31.4 ps at TT, 30.4 ps at FF) | sign-off, run 032 | met |
+| Clock pin slew | at most 60 ps at TT | 45.7 ps at TT, no pin over (run 026: 78.9 ps on 1 of 7,901 pins) | sign-off, run 032 | met |
+| Slew, capacitance | Liberty and SDC limits | slew: no pin over 320 ps at SS, TT or FF, worst 319.2 ps at SS (run 026: 62 pins, 357.3 ps); capacitance: worst 22.2 fF against 23.04 fF | sign-off, run 032 | met |
+| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 288.25 x 145.26 um die, 41,871.5 um2 | sign-off, run 032 | met |
+| Utilization | 52% at the final stage | 51.79% | `check_targets`, run 032 | met (52 +- 3%) |
+| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 032 | met |
+| SLVT share | at most 32% of cells | 1.2% | `check_targets`, run 032 | met |
+| Static IR drop | at most 3% per rail | 1.92% (13.4 mV) at 108.9 mW (estimate) | sign-off, run 032 | met |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation in the 87 of 435 windows the deck ran on; LVS traced metal to cell pins, SRAMs as LEF pins, no open or short | sign-off, run 032 | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 106 groups, ten at the grant, 2.29%, farthest cell 14.5 um (the current commit adds eight grant-kind groups: 114, 2.68%, 14.4 um at placement, run 033) | `check_targets`, run 032 | met |
+| Scan | 16 chains, every flop in one | 7,901 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 032 | met |
+| Cell count | about 48,000 placed | 60,066 placed without taps: 46,946 synthesized, 1,428 port buffers, 4,219 repair (4 of them the ECO route stage's slew repeaters, which run 029's final report counted as synthesized), 1,598 tree, 4,391 hold, 1,484 spare | final report, run 029 (run 032 repeats its final step) | recorded |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 032 | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (run 029's first sign-off run read 18 of 20 on the same inputs) | sign-off, run 032 | met |
+| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 032 | met |
+| Crossings and structure | every crossing listed | pass | sign-off, run 032 | met |
 
 ## Status
 
@@ -81,7 +78,7 @@ touched nets with resistance-aware global routing, and the hand-off views
 its own, netlist, SDC for `func` and `shift`); the own checks for the
 floorplan and well taps, the scan chains, the four-state simulation, the
 specification targets and the base-layer XOR of the two revisions. A0 passes
-sign-off on run 029.
+sign-off in one `make signoff` from an empty build folder (run 032).
 
 Closed in run 029, after recorded attempts that missed them (four for slew,
 three for the clock pin):
@@ -138,11 +135,26 @@ drives 47 fF to them. Its sign-off run ended `SIGNOFF FAIL waggan_rake_b0:
 26 passed; failed: slack, clocks, electrical`; frozen (no cell added,
 removed, moved or resized), equivalence, LVS, DRC, the bench, the cone check,
 the XOR of every layer below M1, scan shift, the targets script and the
-four-state run passed. In run 029 the B0 steps of `make signoff` were
-stopped by hand at B0 routing, so B0 has no database on the A0 of record.
-Curing the timing needs stronger spares at the grant
-and the bank enables and a mapping by distance, both A0 changes that are not
-made. Release 1.0 is not made.
+four-state run passed. In runs 029 and 032 the B0 steps of `make signoff`
+were stopped by hand at B0 routing, so B0 has no database on the A0 of
+record.
+
+The cause of the timing miss was measured in run 033
+(`runs/033-b0-spares.rst`): A0's own grant reaches the grant nets with 22 to
+49 ps to spare at SS, while run 030's patch took its gates from fourteen
+grid groups (x1, regular threshold) over 60 x 40 um, read the lane requests
+after a buffer and an inverter, and was routed at twice its half
+perimeters. The current commit stands eight groups of super-low-threshold
+gates, two of each kind the patch maps onto and no flop, within about 8 um
+of the grant module, after the grid groups so that the grid, its flops and
+the scan chains stay as in run 029; the cone comparison reads A0 signals at
+their registers in either polarity; the mapper prefers the super-low
+spares; and the B0 route stage routes resistance-aware. With placement
+parasitics and the built tree, the B0 grant paths then read +49 to +83 ps
+against A0's own +38 to +51 ps on the same tree (run 030's plan on the old
+spares: -162 ps with ideal clocks); these are estimates before routing. None of this is routed or signed off: A0 must close
+again with the new spares, and B0 be routed and signed off on it, in one
+`make signoff` at the current commit. Release 1.0 is not made.
 
 **RTL freeze.** The RTL is frozen at commit 5cf04b0, the last change being the
 split of each lane's record write data. The outline derives from run 017's
