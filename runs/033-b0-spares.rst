@@ -84,6 +84,8 @@ B0, eight grant groups, register taps, ideal       +173.6        +156.8        +
 A0, run 029 tree database, propagated clocks       +51.3         +38.1         +45.4
 A0, eight grant groups, tree, propagated clocks    +54.2         +40.2         +52.1
 B0, eight grant groups, register taps, tree        +88.5         +97.4         +93.4
+A0, flop-less plan, tree, propagated clocks        +51.3         +38.1         +45.4
+B0, flop-less plan, register taps, tree            +82.5         +49.4         +69.1
 =================================================  ============  ============  ============
 
 Rows with eight groups other than the flop-less one are the first version
@@ -91,6 +93,12 @@ of section 2. The register taps gave a plan of 69 gates (16 NOR2, 12 OAI22, 18 I
 which six grant groups were too few: its gates spilled onto regular grid
 groups 20 um away. With eight groups of the richer kind the B0 grant paths
 read 40 to 60 ps more slack than A0's own grant on the same tree database.
+With the committed, flop-less plan the B0 flops stand in grid groups 5 to
+10 um from the grant-kind groups and some patch gates still fall on nearby
+grid groups of the regular threshold: the B0 grant paths read 11 to 31 ps
+more than A0's own on the same tree. The worst of them (through
+`grant_valid[1]`) spends 208 ps from the request register's output to the
+grant net, where A0's spends about 300 ps on run 029's final database.
 Run 030's placement-parasitics figure (-161.8 ps) against its routed one
 (-1,049.7 ps) shows how much routing and slew took from that patch; A0's own
 grant lost 2 to 23 ps from the tree stage to the routed block.
