@@ -125,7 +125,7 @@ dict for {name net} $changed {
     $iterm disconnect
 }
 
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 3
 
 foreach record $detached {
     lassign $record iterm net
@@ -141,7 +141,11 @@ puts "b0_route_eco: [llength $detached] changed nets marked for global routing, 
 # the plain router took the 110 changed nets to 5,116 um of global routes
 # (grant_valid[0] 310 um over a 30 um half perimeter) and the routed nets to
 # 4,428 um against 2,090 um of half perimeters; resistance-aware, 4,618 um.
-global_route -end_incremental -allow_congestion -resistance_aware -verbose \
+# Three congestion iterations, not the router's default, leave 90 overflowed
+# edges to the detailed router and keep the routes short: on the same patch
+# the detailed router reached no marker after 22 passes, moving 1,210
+# neighbours, and the changed nets came out at 3,411 um (run 033).
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_iterations 3 -verbose \
     -congestion_report_file $report_dir/b0_route_congestion.rpt
 
 # Guide length

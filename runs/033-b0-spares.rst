@@ -190,13 +190,44 @@ resistance-aware, 0 congestion iterations   2,832 um      79.2 um          340
 
 The B0 route stage now routes resistance-aware. Fewer congestion iterations
 keep the patch near its half perimeters but leave overflow to the detailed
-router, which moves A0 neighbours to mend it; no detailed route of those
-variants was run.
+router, which moves A0 neighbours to mend it.
+
+The variant with three congestion iterations was then routed in detail on
+the same database, on ten threads, with the rest of `eco/b0_route_eco.tcl`
+as committed. Markers after each pass:
+
+::
+
+    3 iterations: 2642 829 760 357 213 170 151 110 107 56 38 9 9 1 1 1 1
+                  1 1 1 1 0
+    b0_route_eco: 1320 nets rerouted, 110 changed and 1210 neighbours
+    moved; 0 markers after 3918 s of detailed routing
+    run 030:      2522 979 731 415 229 180 155 147 119 87 71 49 38 38 3 3
+                  1 1 1 0 (8036 s on three threads)
+
+=================================  ===========  ============
+Routed, changed nets               Run 030      3 iterations
+=================================  ===========  ============
+All 110, against 2,090 um HPWL     4,428 um     3,411 um
+grant_valid[0] (HPWL 30 um)        255 um       96 um
+u_bank_0.we (HPWL 40 um)           258 um       81 um
+stream_banks[8] (HPWL 50 um)       217 um       107 um
+=================================  ===========  ============
+
+Read at SS alone from the flow's own extraction of the routed database (no
+final step), the worst slack is -728.2 ps, and the three grant nets read
+-728.2, -462.9 and -434.1 ps, against run 030's -1,049.7 ps and -598.6 to
+-1,049.7 ps after its final step: the routing alone took about 320 ps off
+the old patch's miss. The B0 route stage now uses three congestion
+iterations.
 
 8 Detailed route of the committed plan
 ======================================
 
-(Running when this record was written.)
+The committed plan's global route was taken into detailed routing on four
+threads. It was stopped when the session ended, after four passes, with
+markers 26,808, 7,372, 6,592 and 868 (run 029 at ten threads: 27,283,
+7,479, 6,312 and 874). No timing was read from it.
 
 9 Open
 ======
@@ -204,4 +235,5 @@ variants was run.
 - None of this is routed: the B0 figures above are placement estimates, and
   whether A0 closes with the new spares is known only from a full run. At
   global route it stands 15 ps behind run 029 in setup and hold.
-- The B0 detailed route with fewer congestion iterations was not tried.
+- The B0 route with three congestion iterations is tried only on run 030's
+  patch and the old spares.
