@@ -225,9 +225,9 @@ iterations.
 ======================================
 
 The committed plan's global route was taken into detailed routing on four
-threads. It was stopped when the session ended, after four passes, with
-markers 26,808, 7,372, 6,592 and 868 (run 029 at ten threads: 27,283,
-7,479, 6,312 and 874). No timing was read from it.
+threads. It was stopped by hand before the session ended, after five
+passes, with markers 26,808, 7,372, 6,592, 868 and 256 (run 029 at ten
+threads: 27,283, 7,479, 6,312, 874 and 310). No timing was read from it.
 
 9 Open
 ======

@@ -152,7 +152,10 @@ their registers in either polarity; the mapper prefers the super-low
 spares; and the B0 route stage routes resistance-aware. With placement
 parasitics and the built tree, the B0 grant paths then read +49 to +83 ps
 against A0's own +38 to +51 ps on the same tree (run 030's plan on the old
-spares: -162 ps with ideal clocks); these are estimates before routing. None of this is routed or signed off: A0 must close
+spares: -162 ps with ideal clocks); these are estimates before routing. The
+B0 route stage now uses three congestion iterations: on run 030's patch it
+reached no marker and brought the changed nets from 4,428 um to 3,411 um of
+wire (worst slack -1,049.7 ps to -728.2 ps at SS on the old spares). None of this is routed or signed off: A0 must close
 again with the new spares, and B0 be routed and signed off on it, in one
 `make signoff` at the current commit. Release 1.0 is not made.
 
