@@ -184,6 +184,29 @@ scheduler returning reads only to the lane that made them, so it does not hold
 for a lane taken alone. The sign-off tool's proof over the whole block stopped
 at its 20 s CPU limit without a result for both mutants.
 
+The sign-off runs of runs 029 and 032, on the same RTL and configuration,
+drew different control mutants. Run 029's sign-off run read 18 of 20: its
+survivors were 90 and 93 above (lane 1 and lane 2 `finger_active`), each
+sent to the tool's 18 CPU-second proof, whose log ended empty. Run 032's
+read 19 of 20: its draw holds neither of them, catches `u_ahb.cmd_write`
+stuck at 1 (`fabric_reset`), and has one survivor, numbered 109 in that
+draw: `state == IDLE && user_assign` stuck at 1 as the load condition of
+lane 0's `word_base`, so the register copies `batch_word_base` in every
+cycle. Why the draw changed between the two runs was not found; it is the
+sign-off command's, and this project does not change it.
+
+That survivor cannot change a port, by the following argument, which is not
+proved. `word_base` is read only while the lane is past IDLE with a user
+assigned in the current batch (`stream_first`). The scheduler changes
+`batch_word_base` only when a batch starts: on a tick while no batch runs,
+or at `batch_end`, which needs every lane's `lane_busy` low, and `lane_busy`
+is high in every state but IDLE. A lane leaves IDLE only on a user assigned
+after that start, in whose cycle both the design and the mutant load the
+same value, and `batch_word_base` holds until every lane is back in IDLE.
+So the register holds the same value as in the design whenever it is read.
+No testbench run can tell them apart, so no better test is possible; the
+testbench was not changed for it.
+
 Mutants 12 and 15 of this draw (the crossing's idle handshake) are caught by
 a part of the `fabric_reset` run that was added for them earlier. A record
 write held by the table clear is cut by a fabric reset, and the write and the
