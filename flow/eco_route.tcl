@@ -192,7 +192,9 @@ proc move_pins_off_macros {} {
 
 # A copy of a SPEF without the named nets
 proc spef_without {spef copy names} {
-    foreach name $names { dict set wanted $name 1 }
+    # Names compared without escapes, which the SPEF and the timer write
+    # differently for names that hold brackets.
+    foreach name $names { dict set wanted [string map {\\ {}} $name] 1 }
     set skipped {}
     set in [open $spef]
     set out [open $copy w]
@@ -201,7 +203,7 @@ proc spef_without {spef copy names} {
     while {[gets $in line] >= 0} {
         if {[string match {\*NAME_MAP*} $line]} { set section map }
         if {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} { set section "" }
-        if {$section eq "map" && [llength $line] == 2 && [dict exists $wanted [lindex $line 1]]} {
+        if {$section eq "map" && [llength $line] == 2 && [dict exists $wanted [string map {\\ {}} [lindex $line 1]]]} {
             dict set skipped [lindex $line 0] 1
         }
         if {[string match {\*D_NET *} $line] && [dict exists $skipped [lindex $line 1]]} { set skip 1 }
@@ -296,8 +298,13 @@ proc plan_slew_drivers {index plan_file} {
     set sized 0
     set repeaters 0
     foreach name $nets {
+        # The timer's names and the database's differ where a name holds
+        # brackets (the database escapes them), so the database net is taken
+        # from the timer's object, and names pass between the two only as
+        # the timer spells them.
         set net [get_nets $name]
-        set driver [driver_of [$block findNet $name]]
+        set db_net [sta::sta_to_db_net $net]
+        set driver [driver_of $db_net]
         if {$driver eq ""} {
             puts $handle [format "%-12s %s" $name "no driver in the block"]
             continue
@@ -311,9 +318,10 @@ proc plan_slew_drivers {index plan_file} {
         if {$info ne "" && ![$inst isDoNotTouch]} {
             lassign $info family drive vt
             set inputs {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set input [get_nets [[$iterm getNet] getName]]
+            set driver_pin [get_pins -of_objects $net -filter "direction==output"]
+            foreach pin [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction==input"] {
+                set input [get_nets -quiet -of_objects $pin]
+                if {$input ne ""} {
                     lappend inputs [list $input [expr {max([load_slew_worst $input], $drive_aim_ps)}]]
                 }
             }
@@ -350,12 +358,11 @@ proc plan_slew_drivers {index plan_file} {
         set loads {}
         set sx 0.0
         set sy 0.0
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] ok x y
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
-            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend loads [get_full_name $pin]
         }
         set x [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
         set y [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
