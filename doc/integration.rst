@@ -12,15 +12,18 @@ Waggan-RAKE integration notes
 `waggan_rake` is a hardened, flat block. The SoC instantiates six of them, one
 per sector-carrier. Each is the same GDS. The ports, register map and reset
 behaviour are in the interface description, and the behaviour in the
-specification.
+specification. Two revisions are delivered, A0 and the metal-only B0
+(section 8); both have the same outline, pins, supply pins and budgets.
 
 2 Views
 =======
 
-The hand-off views are built by `make views` from the routed database, each
-timing view in an OpenROAD session with one corner loaded, from an SDC without
-`set_driving_cell`, so that the clock port's driver is not counted into every
-arc. The views are listed in the following table.
+The hand-off views are built by `make views` (A0) and `make b0-build` (B0)
+from the final database of each revision, each timing view in an OpenROAD
+session with one corner loaded, from an SDC without `set_driving_cell`, so
+that the clock port's driver is not counted into every arc. A0's are written
+to `build/waggan_rake/views` and B0's to `build/b0/views`. The views are
+listed in the following table.
 
 =====================  ================================================
 View                   Content
@@ -30,60 +33,118 @@ LEF                    abstract: outline, pins, obstructions on M1 to M9
 Liberty                one file for each of the SS, TT and FF corners
 Netlist                the final Verilog netlist, scan included
 SPEF                   parasitics for each corner
-SDC                    the func and shift constraints
+SDC                    the `func` and `shift` constraints
 =====================  ================================================
 
-3 Clocks and resets
-===================
+Every timing and power figure that involves an SRAM rests on the SRAM
+models' typical-only abstract views, scaled to SS and FF by the flow with a
+10% derate on the macros. Those figures are estimates: the SRAMs' clock to
+output and setup arcs in the block's Liberty views, every port path that
+passes an SRAM, the mean clock arrivals of section 4 as far as SRAM clock
+pins share the tree, and the block's power and IR drop of section 6.
+
+3 Pins and edges
+================
+
+The outline is 288.25 x 145.26 um (core 286.09 x 143.10 um). Pins are on M5
+and M7 on the north and south edges and on M4 and M6 on the east and west
+edges; the LEF abstract gives each pin's place, and the floorplan description
+the placement rule of each group. The edges of the port groups are listed in the following
+table.
+
+=======  ===============================================================
+Edge     Ports
+=======  ===============================================================
+south    `core_clk`, `core_rst_n`, `smp_*` (sample stream in), `scan_en`,
+         `scan_in[15:0]`, `scan_out[15:0]`
+north    `fabric_clk`, `fabric_rst_n`, `sym_*` (symbol stream out),
+         `ahb_*`, `irq`
+west     `thru_in_*` (decoder read bus in, 545 bits)
+east     `thru_out_*` (decoder read bus out, 545 bits)
+=======  ===============================================================
+
+4 Clocks, modes and port budgets
+================================
 
 `core_clk` (868 ps) and `fabric_clk` (2.5 ns) are asynchronous. Each clock
 must run while its reset is low, and each reset must be held for at least 16
 cycles of its clock. The resets are taken through synchronizers inside the
 block, so they may be asserted and released at any time.
 
-The port budgets of the interface description count from the mean clock
-arrival at the block's registers, so the SoC's tree balances to the block's
-clock pins with the block's own insertion delay, as the Liberty views give it.
-The mean arrivals at the registers of run 026's final block are given in the
-following table.
+The block has two modes, each with its own SDC. In `func`, `scan_en` is 0
+and the budgets of the following table apply; in `shift`, `scan_en` is 1,
+both clocks run at 100 MHz and every port has 4 ns of input and 4 ns of
+output budget.
+
+================  ===================  ===================
+Interface, func   Input delay (max)    Output delay (max)
+================  ===================  ===================
+`smp_*`           350 ps               350 ps
+`sym_*`           390 ps               390 ps
+`thru_in_*`       430 ps
+`thru_out_*`                           470 ps
+`ahb_*`           1,125 ps             1,000 ps
+`irq`                                  1,000 ps
+================  ===================  ===================
+
+The budgets count from the mean clock arrival at the block's registers, so
+the SoC's tree balances to the block's clock pins with the block's own
+insertion delay, as the Liberty views give it. The mean arrivals at the
+registers of the A0 final block, as the sign-off run's port-skew check takes
+them (midway between the early and late arrival), are given in the following
+table (run 036, commit 2a69dd8; B0 differs by at most 0.1 ps).
 
 ==========  ==========  ==========  ==========
 Clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-core_clk    405.4 ps    304.5 ps    248.8 ps
-fabric_clk  71.7 ps     52.8 ps     42.1 ps
+core_clk    429.0 ps    324.3 ps    266.1 ps
+fabric_clk  72.1 ps     53.0 ps     42.3 ps
 ==========  ==========  ==========  ==========
 
-Hold inside the block is met with 5.4 ps to spare at FF. Flat timing of the
-SoC can read hold inside a block a few picoseconds worse than the block's own
-run, so the SoC's hold sign-off must be flat.
+Hold inside the block was met with 7.8 ps to spare at FF in the A0 of
+record (run 032, commit bdd30db). In run 036 both revisions miss it by 8.2 ps
+at FF on one scan path; the block is not signed off at that commit. Flat
+timing of the SoC can read hold inside a block a few picoseconds
+worse than the block's own run, so the SoC's hold sign-off must be flat.
 
-4 Through-bus
+5 Through-bus
 =============
 
 The decoder's 545-bit read bus enters on the west edge and leaves on the east
-edge two `core_clk` cycles later, whatever either reset does. The block
-registers it beside each edge, so the SoC sees a register within about 30 um
-of every through-bus pin, with 430 ps of input and 470 ps of output budget.
+edge exactly two `core_clk` cycles later, whatever either reset does: the
+block registers it once beside the west pins (stage A) and once beside the
+east pins (stage B), with no reset on either stage. The SoC therefore sees a
+register within about 30 um of every through-bus pin, with 430 ps of input
+and 470 ps of output budget, and must count two cycles of latency on the
+bus. The valid bit moves through both stages on every cycle; the data and
+sideband of each stage are clocked by `core_clk` through clock gates that
+open on the valid bit entering that stage, so a beat without valid leaves the
+stage's data as it was.
 
-5 Power
+6 Power
 =======
 
-The block's supply pins are its M9 straps, VDD and VSS. Signal routing inside
-the block uses M1 to M7, and M8 and M9 carry the grid. The specification's
-static drop limit of 3% is the block's own drop, fed at its M9 pins. The SoC's
-grid drop to those pins adds to it, so the SoC's budget for the slices' supply
-must leave the block its 3%.
+The block's supply pins are its M9 straps, VDD and VSS, over the whole core.
+Signal routing inside the block uses M1 to M7, and M8 and M9 carry the grid.
+The specification's static drop limit of 3% is the block's own drop, fed at
+its M9 pins: the sign-off run reads 1.92% (13.4 mV, VSS) and 1.88% (VDD) on A0 and on B0
+at 109 mW (run 036; estimates, since the SRAMs' power is only what their
+views state). The
+SoC's grid drop to those pins adds to it: the block's share of the supply's
+drop budget is the 3% measured from its M9 pins, and the SoC's budget for
+its own grid must be counted from the pins outward.
 
-6 Test
+7 Test
 ======
 
 Sixteen scan chains run from `scan_in[i]` to `scan_out[i]` at 100 MHz with
 `scan_en` high. Chain 15 holds the `fabric_clk` domain and chains 0 to 14 the
 `core_clk` domain, so the tester clocks both. Every chain inverts or not as
-its length gives, and the chain list is written with the database.
+its length gives, and the chain list is written with the database. B0 keeps
+A0's chains, order and lengths: the spare flops that B0 uses were already in
+them.
 
-7 Metal-only revision
+8 Metal-only revision
 =====================
 
 The bank grant logic sits in the centre gap with spare groups around it, and
@@ -91,21 +152,24 @@ the B0 changes use spare cells and metal from M1 up alone. The B0 database is
 a second sign-off configuration of the same level, and its GDS equals A0's
 below M1.
 
-B0 keeps A0's ports, pin positions, outline and scan chains. `make b0-build`
-writes B0's views to `build/b0/views`, the same set as in section 2 and made
-the same way, from the B0 final database. On run 021 the B0 Liberty, SPEF
-and LEF views failed at every corner, because that B0 database was read back
-from DEF and lost A0's module instance, so 18 net names of its SPEF did not
-resolve (STA-1650). The B0 stage now keeps the database as odb with the
-module instance, and its views have not been built since. B0 is not routed
-and not signed off. The differences an integrator sees are listed in the following table.
+B0 keeps A0's ports, pin positions, outline, supply pins, register addresses
+and scan chains. The differences an integrator sees are listed in the
+following table.
 
 ==================  ===========================================================
 Item                B0 against A0
 ==================  ===========================================================
+Ports               none: the same names, pins, budgets and modes
 Bank grant          lanes served round-robin after writes, in place of lane 0
-                    first
-STATUS bit 2        WINDOW_OVERRUN, sticky, cleared by writing 1 (A0: reads 0)
-Liberty, SPEF, SDC  written from the B0 database
+                    first; a lane waits at most two cycles after its request,
+                    not counting cycles in which a write takes its bank
+Registers           STATUS bit 2 is WINDOW_OVERRUN, sticky, cleared by writing
+                    1, a set winning over a clear in one cycle (A0: reads 0);
+                    IRQ_ENABLE bit 2 stays reserved; two flops of the grant
+                    order and one of the flag, all spare flops already on
+                    `core_clk` and in the scan chains
+Throughput          a batch of 2,048 fingers in 63,059 cycles (A0: 60,376),
+                    against 76,800 allowed
+Liberty, SPEF, SDC  written from the B0 database; the SDC holds A0's constraints
 GDS                 equal to A0's below M1, wires and vias changed from M1 up
 ==================  ===========================================================

@@ -47,7 +47,17 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 031    5cf04b0, dd0d599    ECO route        +1.6      0         +3.1 FF    --        0          --        --
 032    5cf04b0, bdd30db    sign-off         +1.6      0         +7.8 FF    2         0          60,066    8,701
 033    as 029, c4dc062     global route     +1.5      0         -10.7 FF   --        --         --        --
+034    5cf04b0, d43ba49    ECO route        --        --        --         --        0          --        --
+035    5cf04b0, 12d9735    ECO route        +0.9      0         -15.5 FF   --        0          --        --
+036    5cf04b0, 2a69dd8    sign-off         +1.2      0         -8.2 FF    --        0          60,616    8,746
+036    B0 patch, 2a69dd8   B0 sign-off      -145.1    -9,387    -8.2 FF    --        0          60,616    8,746
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
+
+Runs 034 to 036 are `make signoff` from empty build folders, both
+revisions in one run (`runs/036-clean.rst`). Run 034's results were lost
+when its machine was shut down; run 035 stopped in the ECO route stage on a
+net name with brackets, and its figures are those of the swap stage. Run
+036's figures are the sign-off command's, SS for setup and FF for hold.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

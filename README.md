@@ -9,57 +9,72 @@ combined soft symbols leave on a 64-bit AXI4-Stream. A 512-bit decoder bus
 passes through the block in two register stages, and configuration is reached
 over AHB-Lite.
 
-![Routed layout, run 029](runs/waggan_rake_route.png)
+![Routed layout, run 036 (A0 final database, commit 2a69dd8)](runs/waggan_rake_route.png)
 
-**Status.** A0 is signed off: `make signoff`, run once from a fresh clone of
-commit bdd30db with an empty build folder (run 032, `runs/032-clean.rst`),
-ended its sign-off run with `SIGNOFF PASS waggan_rake: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
-scripts of that `make signoff` passed on the final database (scan shift,
-targets, four-state run). The RTL is frozen at commit 5cf04b0, and the
-outline is fixed at the figures of that freeze (core 286.09 x 143.10 um,
-die 41,871.5 um2). Setup (+1.6 ps at SS) and hold (+7.8 ps at FF) are met in
-every mode and corner, as are slew (worst 319.2 ps), clock pin slew (45.7 ps
-at TT), port skew, IR drop, DRC, LVS, routing and the function checks. The
-figures below come from run 032 (commit bdd30db), which repeated run 029
-figure for figure; `runs/signoff.csv` is the file that run 032's sign-off
-run wrote, equal to the one committed from run 029.
+**Status: the design is not signed off, and release 1.0 is not made.** The
+one clean run of both revisions, run 036 (`make signoff` from a fresh clone
+of commit 2a69dd8 with an empty build folder, `runs/036-clean.rst`), ended
+with these verdicts:
 
-B0 is not signed off and release 1.0 is not made. The commits after bdd30db
-change the A0 spare plan for B0 (eight groups of super-low-threshold gates
-at the bank grant, run 033) and the B0 mapper; A0 at the current commit has
-been taken only to global route on four threads (+1.5 ps setup, -10.7 ps
-hold at FF, against run 029's +16.7 and +4.2 ps), not through routing, the
-ECO stages or sign-off. The A0 of record is therefore bdd30db's.
+    SIGNOFF FAIL waggan_rake (not signed off): 26 passed; failed: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL waggan_rake_b0 (not signed off): 27 passed; failed: slack,
+    electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Open, each a miss of the specification's targets in run 036:
+
+- A0 hold at FF: -8.2 ps on one scan path (`u_thru_pipe.stage_a_side[31]`
+  to the scan input of `gen_lane[0].u_lane.old_word[44]`), in both modes.
+- A0 slew at SS: 322.0 ps and 321.9 ps against 320 ps on two pins of one
+  net, whose driver (XNOR2x2) is the largest of its family; the ECO route
+  stage's plan puts no repeater on such a net.
+- B0 setup at SS: -145.1 ps over 192 endpoints, worst from the `smp_tready`
+  register, whose output the B0 patch taps (494 ps slew at its QN); B0 slew
+  at SS on 27 pins and at TT on 4 (spare gates on long wires); B0 hold as A0.
+- Release 1.0 and the `signoff run --release` runs of both configurations,
+  which wait for two passing verdicts.
+
+The A0 of record stays run 032 at commit bdd30db, whose one-run `make
+signoff` ended `SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record` (`runs/032-clean.rst`). The
+commits since change the spare plan for B0 (eight groups of super-low
+threshold gates at the grant, run 033), the B0 mapper and route, and fix the
+ECO route stage's name lookup (run 035); with them the A0 routed result
+changed and now misses the two items above. Everything else that sign-off
+judges passed on both revisions in run 036, and B0 passed its frozen check
+(no cell added, removed, moved or resized), equivalence against the patched
+RTL, the B0 bench runs and the XOR of every layer below M1 (`gds_xor: PASS,
+0 of 18 layers below M1 differ`).
 
 ## Targets and results
 
-The specification's targets are listed against the measured results below.
+The specification's targets against the measured results of A0 of record
+(run 032, commit bdd30db) and of run 036 (commit 2a69dd8) for A0 and B0.
 SRAM timing and power rest on typical-only abstract views, so every figure
 that involves an SRAM is an estimate.
 
-| Target | Specification | Measured | Source | State |
+| Target | Specification | A0, run 032 (bdd30db) | A0, run 036 (2a69dd8) | B0, run 036 (2a69dd8) |
 |---|---|---|---|---|
-| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles (B0: 63,059) | bench `workload` | met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | met at SS, TT and FF in both modes: +1.6 ps at SS, +129.1 ps at TT, +187.4 ps at FF (-62.9 ps on the routed block before its ECO stages) | sign-off, run 032 | met |
-| Hold, SS, TT and FF, both modes | >= 0 | met in every mode and corner: +31.9 ps at SS, +16.7 ps at TT, +7.8 ps at FF | sign-off, run 032 | met |
-| fabric_clk and shift-mode setup | 2.5 ns, 868 ps | met in every corner (shift +575.3 ps at SS) | sign-off, run 032 | met |
-| Port register skew | within 5% of the period of the mean | 33.8 ps at SS against 43.4 ps, no port register over (31.4 ps at TT, 30.4 ps at FF) | sign-off, run 032 | met |
-| Clock pin slew | at most 60 ps at TT | 45.7 ps at TT, no pin over (run 026: 78.9 ps on 1 of 7,901 pins) | sign-off, run 032 | met |
-| Slew, capacitance | Liberty and SDC limits | slew: no pin over 320 ps at SS, TT or FF, worst 319.2 ps at SS (run 026: 62 pins, 357.3 ps); capacitance: worst 22.2 fF against 23.04 fF | sign-off, run 032 | met |
-| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 288.25 x 145.26 um die, 41,871.5 um2 | sign-off, run 032 | met |
-| Utilization | 52% at the final stage | 51.79% | `check_targets`, run 032 | met (52 +- 3%) |
-| Signal routing | M1 to M7 | M2 to M7, no router marker | sign-off, run 032 | met |
-| SLVT share | at most 32% of cells | 1.2% | `check_targets`, run 032 | met |
-| Static IR drop | at most 3% per rail | 1.92% (13.4 mV) at 108.9 mW (estimate) | sign-off, run 032 | met |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | no violation in the 87 of 435 windows the deck ran on; LVS traced metal to cell pins, SRAMs as LEF pins, no open or short | sign-off, run 032 | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 106 groups, ten at the grant, 2.29%, farthest cell 14.5 um (the current commit adds eight grant-kind groups: 114, 2.68%, 14.4 um at placement, run 033) | `check_targets`, run 032 | met |
-| Scan | 16 chains, every flop in one | 7,901 flops shifted through 16 chains | `scan_shift.sh` on the final database, run 032 | met |
-| Cell count | about 48,000 placed | 60,066 placed without taps: 46,946 synthesized, 1,428 port buffers, 4,219 repair (4 of them the ECO route stage's slew repeaters, which run 029's final report counted as synthesized), 1,598 tree, 4,391 hold, 1,484 spare | final report, run 029 (run 032 repeats its final step) | recorded |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off, run 032 | met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (run 029's first sign-off run read 18 of 20 on the same inputs) | sign-off, run 032 | met |
-| Function after layout | gate simulation, equivalence | pass from random starts and all ones; equal to the synthesized netlist and the RTL | sign-off, run 032 | met |
-| Crossings and structure | every crossing listed | pass | sign-off, run 032 | met |
+| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles, met | 60,376, met | 63,059, met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +1.6 ps SS, +129.1 TT, +187.4 FF, met | +1.2 ps SS, +130.1 TT, +192.8 FF, met | -145.1 ps SS (192 endpoints), +129.9 TT, +192.3 FF, **missed** |
+| Hold, SS, TT and FF, both modes | >= 0 | +31.9 SS, +16.7 TT, +7.8 ps FF, met | +29.7 SS, +6.9 TT, -8.2 ps FF, **missed** | +29.6 SS, +6.9 TT, -8.2 ps FF, **missed** |
+| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +575.3 ps SS, met | +579.5 ps SS, met | +579.4 ps SS, met |
+| Port register skew | 5% of the period | 33.8 ps SS (43.4 ps), met | 33.7 ps SS, met | 33.8 ps SS, met |
+| Clock pin slew | at most 60 ps at TT | 45.7 ps, met | 55.7 ps, met | 55.7 ps, met |
+| Slew, capacitance | 320 ps, Liberty capacitance | worst 319.2 ps, met | 2 pins over at SS, 322.0 ps, **missed** | 27 pins over at SS (533.4 ps), 4 at TT, **missed** |
+| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met | same, met |
+| Utilization | 52 +- 3% | 51.79%, met | 51.90%, met | 51.90%, met |
+| Signal routing | M1 to M7 | no router marker, met | met | met (749 nets rerouted) |
+| SLVT share | at most 32% of cells | 1.2%, met | 1.3%, met | 1.3%, met |
+| Static IR drop | at most 3% | 1.92% at 108.9 mW (estimate), met | 1.92% at 109.0 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
+| DRC, LVS | the kit's deck | no violation in 87 of 435 windows; no open or short, met | met | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 106 groups, 2.29%, 14.5 um, met | 114 groups, 2.47%, 14.5 um, met | as A0 |
+| Scan | 16 chains, every flop in one | 7,901 flops shifted, met | met | met |
+| Coverage | 90% lines and branches | 99.8%, 99.4%, met | 99.8%, 99.4%, met | 100%, 99.7%, met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20, met | 30 of 30, 18 of 20, met | 30 of 30, 19 of 20, met |
+| Function after layout, equivalence | gate simulation, equivalence | pass | pass | pass (against A0 RTL plus patch) |
+| Metal-only | no cell added, removed, moved or resized; base layers equal | -- | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
+| Cell count | about 48,000 placed | 60,066 placed (46,946 synthesized) | 60,616 | 60,616 |
 
 ## Status
 
@@ -77,8 +92,10 @@ touched nets with resistance-aware global routing, and the hand-off views
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, each written in a session of
 its own, netlist, SDC for `func` and `shift`); the own checks for the
 floorplan and well taps, the scan chains, the four-state simulation, the
-specification targets and the base-layer XOR of the two revisions. A0 passes
-sign-off in one `make signoff` from an empty build folder (run 032).
+specification targets and the base-layer XOR of the two revisions. A0 passed
+sign-off in one `make signoff` from an empty build folder at commit bdd30db
+(run 032); at commit 2a69dd8 it misses hold at FF by 8.2 ps and slew by
+2 ps on two pins (run 036).
 
 Closed in run 029, after recorded attempts that missed them (four for slew,
 three for the clock pin):
@@ -155,9 +172,10 @@ against A0's own +38 to +51 ps on the same tree (run 030's plan on the old
 spares: -162 ps with ideal clocks); these are estimates before routing. The
 B0 route stage now uses three congestion iterations: on run 030's patch it
 reached no marker and brought the changed nets from 4,428 um to 3,411 um of
-wire (worst slack -1,049.7 ps to -728.2 ps at SS on the old spares). None of this is routed or signed off: A0 must close
-again with the new spares, and B0 be routed and signed off on it, in one
-`make signoff` at the current commit. Release 1.0 is not made.
+wire (worst slack -1,049.7 ps to -728.2 ps at SS on the old spares). Run 036 routed and signed off B0 on this plan for the
+first time: setup at SS went from run 030's -1,049.7 ps to -145.1 ps, and the
+worst paths now start at the `smp_tready` register that the patch taps, not
+at the grant (`runs/036-clean.rst`, section 5). B0 is not signed off.
 
 **RTL freeze.** The RTL is frozen at commit 5cf04b0, the last change being the
 split of each lane's record write data. The outline derives from run 017's
