@@ -91,9 +91,12 @@ proc hold_misses {} {
     foreach path [find_timing_paths -path_delay min -scenes ff -sort_by_slack -group_path_count 500 \
             -endpoint_path_count 1 -slack_max 0] {
         set pin [get_property $path endpoint]
-        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL"} continue
-        lappend misses [list $iterm [driver_of [$iterm getNet]]]
+        # The database escapes brackets in names and the timer does not, so
+        # the pin is taken from the timer's object: by name, run 036's one
+        # miss (a scan input of gen_lane[0]) was not found and not mended.
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        lappend misses [list $iterm [driver_of [$iterm getNet]] [get_full_name $pin]]
     }
     return $misses
 }
@@ -107,9 +110,8 @@ proc mend_hold_leftovers {misses} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     foreach miss $misses {
-        lassign $miss iterm driver
+        lassign $miss iterm driver name
         if {[driver_of [$iterm getNet]] ne $driver} continue
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         lassign [[$iterm getInst] getLocation] x y
         for {set index 0} {$index < 3} {incr index} {
             set slack [get_property [get_pins $name] slack_min]
@@ -348,8 +350,10 @@ proc plan_slew_drivers {index plan_file} {
                 [$chosen getName] $before $after]
             continue
         }
-        if {$largest eq ""} {
-            puts $handle [format "%-12s %-28s %-24s %s" $name [$inst getName] [$old getName] "no larger cell"]
+        # A driver that is already the largest of its family gets the
+        # repeater too (run 036: an XNOR2x2 left two pins at 322 ps).
+        if {$info eq "" || [$inst isDoNotTouch]} {
+            puts $handle [format "%-12s %-28s %-24s %s" $name [$inst getName] [$old getName] "not sized, no repeater"]
             continue
         }
         $inst swapMaster $old
