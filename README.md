@@ -31,6 +31,11 @@ Open, each a miss of the specification's targets in run 036:
 - B0 setup at SS: -145.1 ps over 192 endpoints, worst from the `smp_tready`
   register, whose output the B0 patch taps (494 ps slew at its QN); B0 slew
   at SS on 27 pins and at TT on 4 (spare gates on long wires); B0 hold as A0.
+- Commit 4af3994 mends the two A0 items in the ECO route stage (the hold
+  miss was not found by name, and the slew net got no repeater). A trial of
+  that stage on run 036's swap database planned 6 repeaters with no slew net
+  left for round 2 and put 1 delay buffer at the hold endpoint; it was cut
+  off by the session's end before its figures, the final stage and sign-off.
 - Release 1.0 and the `signoff run --release` runs of both configurations,
   which wait for two passing verdicts.
 
