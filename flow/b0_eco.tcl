@@ -221,13 +221,110 @@ proc driver_point {net} {
     return [mean_point $points]
 }
 
+# Copies of a tapped A0 signal: the nets behind the plain buffers that the
+# placement and repair put after it carry the same function. On run 036's A0
+# the patch tapped the smp_tready register's own output (an SDFHx1 QN) from
+# spares at the grant module, which loaded it with 30 fF at 494 ps of slew and
+# left B0 145 ps short at SS on the A0 paths behind it. Each gate pin now
+# takes the copy whose pins lie nearest its spare, weighed against the buffers
+# it passes. A rectified net and all behind it are never a copy, since the
+# patch changes their function.
+set target_names {}
+dict for {name net} $targets { dict set target_names [[find_net $name] getName] 1 }
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Members: {net depth weight points}, the tapped net first. A net driven by a
+# cell of the weakest drive (x1, a flop's QN among them) weighs double, since
+# each micron of wire there costs its loads most.
+proc driver_weight {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {x(p[0-9]+|1)[^0-9]} [$master getName]]} { return 2.0 }
+            return 1.0
+        }
+    }
+    return 1.0
+}
+
+proc net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] { lappend points [pin_point $iterm] }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc copies_of {root} {
+    global target_names
+    set members [list [list $root 0 [driver_weight $root] [net_points $root]]]
+    set queue [list [list $root 0]]
+    set seen [dict create [$root getName] 1]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        if {$depth >= 8} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal]} continue
+                set next [$out getNet]
+                if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+                if {[dict exists $target_names [$next getName]] || [$next getSigType] eq "CLOCK"} continue
+                dict set seen [$next getName] 1
+                lappend members [list $next [expr {$depth + 1}] [driver_weight $next] [net_points $next]]
+                lappend queue [list $next [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $members
+}
+
+# A buffer passed counts as 10 um of wire.
+set dbu [$block getDbUnitsPerMicron]
+set depth_cost [expr {10.0 * $dbu}]
+
+# Cost and member of the copy that a pin at a point taps.
+proc nearest_copy {name point} {
+    global copies depth_cost
+    lassign $point x y
+    set best {}
+    set best_cost inf
+    foreach member [dict get $copies $name] {
+        lassign $member net depth weight points
+        foreach other $points {
+            set cost [expr {$weight * (abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)) + $depth * $depth_cost}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $member $other]
+            }
+        }
+    }
+    return $best
+}
+
 set anchors {}
+set copies  {}
 foreach gate $gates {
     foreach item [concat [list [lindex $gate 1]] [lrange $gate 2 end]] {
         set net [lindex [split $item =] end]
         if {[string match a0:* $net] && ![dict exists $anchors $net]} {
-            set point [driver_point [find_net [string range $net 3 end]]]
+            set a0_net [find_net [string range $net 3 end]]
+            set point [driver_point $a0_net]
             if {[llength $point]} { dict set anchors $net $point }
+            set members [copies_of $a0_net]
+            if {[llength $members] > 1} {
+                dict set copies $net $members
+                puts "b0_eco: $net has [expr {[llength $members] - 1}] buffered copies"
+            }
         }
     }
 }
@@ -262,9 +359,14 @@ dict for {item record} $items {
 # Wanted place of an item: the mean over its nets of each net's other points,
 # the A0 fixed point and the spares chosen so far. Empty if none is known.
 proc wanted_point {item} {
-    global items members anchors chosen
+    global items members anchors chosen copies
     set centres {}
+    set copied {}
     foreach net [lindex [dict get $items $item] 1] {
+        if {[dict exists $copies $net]} {
+            lappend copied $net
+            continue
+        }
         set points {}
         if {[dict exists $anchors $net]} { lappend points [dict get $anchors $net] }
         foreach other [dict get $members $net] {
@@ -274,6 +376,14 @@ proc wanted_point {item} {
         }
         if {[llength $points]} { lappend centres [mean_point $points] }
     }
+    # A signal with copies is met where its nearest copy lies to the rest, or
+    # at its own driver when nothing else is known.
+    if {[llength $centres]} {
+        set others [mean_point $centres]
+        foreach net $copied { lappend centres [lindex [nearest_copy $net $others] 1] }
+    } else {
+        foreach net $copied { lappend centres [dict get $anchors $net] }
+    }
     if {![llength $centres]} { return {} }
     return [mean_point $centres]
 }
@@ -282,7 +392,6 @@ proc wanted_point {item} {
 # that the stronger gate is taken wherever the two stand equally near. A spare
 # with a pin under A0 wires on every track is never taken, and one with a
 # single free track over a pin counts 2 um further.
-set dbu [$block getDbUnitsPerMicron]
 set weak_penalty   [expr {3.0 * $dbu}]
 set weak_masters   {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R}
 # A gate of the regular threshold counts 3 um further than a super-low one.
@@ -439,7 +548,15 @@ foreach gate $gates {
     rewire $inst Y [patch_net [lindex $gate 1]]
     foreach pin [lrange $gate 2 end] {
         lassign [split $pin =] pin_name net_name
-        rewire $inst $pin_name [patch_net $net_name]
+        if {[dict exists $copies $net_name]} {
+            lassign [nearest_copy $net_name [pin_point [$inst findITerm $pin_name]]] member
+            set tap [lindex $member 0]
+            puts [format "b0_eco: %s/%s taps %s (%d buffers behind %s)" [$inst getName] $pin_name [$tap getName] \
+                [lindex $member 1] $net_name]
+            rewire $inst $pin_name $tap
+        } else {
+            rewire $inst $pin_name [patch_net $net_name]
+        }
     }
     lappend record [list [$inst getName] [[$inst getMaster] getName] [lindex $gate 0] $gate]
     incr index
