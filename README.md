@@ -134,10 +134,9 @@ three lanes from one register (a copy per lane is an RTL change after
 freeze). The clock tree image (`runs/waggan_rake_clock.png`) shows many leaf
 nets that fan out across the SRAMs.
 
-`.ci/run` from a clean clone of commit c352673 with an empty HOME passed 9 of
-9 steps on this machine with two threads in 1,350 s, against the 20 minutes
-that CI aims at; the later commits change only this README, run records and
-`runs/signoff.csv`.
+`.ci/run` from a clean clone of commit 5474a15 with an empty HOME passed 9 of
+9 steps on this machine with three threads in 1,111 s (18.5 minutes), within
+the 20 minutes that CI aims at.
 
 **B0 revision.** The round-robin bank grant and the sticky WINDOW_OVERRUN
 bit are patches in `eco/`, applied by `make b0-rtl` to a copy; the B0 model
