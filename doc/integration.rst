@@ -92,7 +92,7 @@ the SoC's tree balances to the block's clock pins with the block's own
 insertion delay, as the Liberty views give it. The mean arrivals at the
 registers of the A0 final block, as the sign-off run's port-skew check takes
 them (midway between the early and late arrival), are given in the following
-table (run 036, commit 2a69dd8; B0 differs by at most 0.1 ps).
+table (run 037, commit 5474a15; B0 differs by at most 0.1 ps).
 
 ==========  ==========  ==========  ==========
 Clock       SS          TT          FF
@@ -101,9 +101,8 @@ core_clk    429.0 ps    324.3 ps    266.1 ps
 fabric_clk  72.1 ps     53.0 ps     42.3 ps
 ==========  ==========  ==========  ==========
 
-Hold inside the block was met with 7.8 ps to spare at FF in the A0 of
-record (run 032, commit bdd30db). In run 036 both revisions miss it by 8.2 ps
-at FF on one scan path; the block is not signed off at that commit. Flat
+Hold inside the block was met with 7.1 ps to spare at FF in the A0 of
+record (run 037, commit 5474a15), and with 7.0 ps in B0 of that run. Flat
 timing of the SoC can read hold inside a block a few picoseconds
 worse than the block's own run, so the SoC's hold sign-off must be flat.
 
@@ -128,7 +127,7 @@ The block's supply pins are its M9 straps, VDD and VSS, over the whole core.
 Signal routing inside the block uses M1 to M7, and M8 and M9 carry the grid.
 The specification's static drop limit of 3% is the block's own drop, fed at
 its M9 pins: the sign-off run reads 1.92% (13.4 mV, VSS) and 1.88% (VDD) on A0 and on B0
-at 109 mW (run 036; estimates, since the SRAMs' power is only what their
+at 109 mW (run 037; estimates, since the SRAMs' power is only what their
 views state). The
 SoC's grid drop to those pins adds to it: the block's share of the supply's
 drop budget is the 3% measured from its M9 pins, and the SoC's budget for

@@ -9,77 +9,79 @@ combined soft symbols leave on a 64-bit AXI4-Stream. A 512-bit decoder bus
 passes through the block in two register stages, and configuration is reached
 over AHB-Lite.
 
-![Routed layout, run 036 (A0 final database, commit 2a69dd8)](runs/waggan_rake_route.png)
+![Routed layout, run 037 (A0 final database, commit 5474a15)](runs/waggan_rake_route.png)
 
-**Status: the design is not signed off, and release 1.0 is not made.** The
-one clean run of both revisions, run 036 (`make signoff` from a fresh clone
-of commit 2a69dd8 with an empty build folder, `runs/036-clean.rst`), ended
-with these verdicts:
+**Status: A0 is signed off; B0 is not, so the design as delivered in both
+revisions is not signed off and release 1.0 is not made.** The one clean run
+of both revisions, run 037 (`make signoff` from a fresh clone of commit
+5474a15 with an empty build folder, `runs/037-clean.rst`), ended with these
+verdicts:
 
-    SIGNOFF FAIL waggan_rake (not signed off): 26 passed; failed: slack,
-    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
     SIGNOFF FAIL waggan_rake_b0 (not signed off): 27 passed; failed: slack,
     electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Open, each a miss of the specification's targets in run 036:
+A0 of record is run 037 at commit 5474a15. The `signoff run --release` run
+of A0 on run 037's build was still running when this commit was made.
 
-- A0 hold at FF: -8.2 ps on one scan path (`u_thru_pipe.stage_a_side[31]`
-  to the scan input of `gen_lane[0].u_lane.old_word[44]`), in both modes.
-- A0 slew at SS: 322.0 ps and 321.9 ps against 320 ps on two pins of one
-  net, whose driver (XNOR2x2) is the largest of its family; the ECO route
-  stage's plan puts no repeater on such a net.
-- B0 setup at SS: -145.1 ps over 192 endpoints, worst from the `smp_tready`
-  register, whose output the B0 patch taps (494 ps slew at its QN); B0 slew
-  at SS on 27 pins and at TT on 4 (spare gates on long wires); B0 hold as A0.
-- Commit 4af3994 mends the two A0 items in the ECO route stage (the hold
-  miss was not found by name, and the slew net got no repeater). A trial of
-  that stage on run 036's swap database planned 6 repeaters with no slew net
-  left for round 2 and put 1 delay buffer at the hold endpoint; it was cut
-  off by the session's end before its figures, the final stage and sign-off.
-- Release 1.0 and the `signoff run --release` runs of both configurations,
-  which wait for two passing verdicts.
+Open, each a miss of the specification's targets in run 037:
 
-The A0 of record stays run 032 at commit bdd30db, whose one-run `make
-signoff` ended `SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record` (`runs/032-clean.rst`). The
-commits since change the spare plan for B0 (eight groups of super-low
-threshold gates at the grant, run 033), the B0 mapper and route, and fix the
-ECO route stage's name lookup (run 035); with them the A0 routed result
-changed and now misses the two items above. Everything else that sign-off
-judges passed on both revisions in run 036, and B0 passed its frozen check
-(no cell added, removed, moved or resized), equivalence against the patched
-RTL, the B0 bench runs and the XOR of every layer below M1 (`gds_xor: PASS,
-0 of 18 layers below M1 differ`).
+- B0 setup at SS: -79.1 ps over 58 of 17,128 endpoints (1.62 ns in all).
+  The patch taps A0 register outputs (SDFHx1 QN) from spare gates at the
+  grant, and the rerouted taps load them: the `stream_banks[4]` QN went from
+  2.2 to 9.2 fF of wire and from +17.9 to -79.1 ps; the grant loop itself
+  reads -0.1 to +136.4 ps on its four rectified nets.
+- B0 slew: 10 pins at SS, 6 at TT, 4 at FF, worst 403.0 ps, on the tree of
+  the BUFx3 copy of `smp_tready` that the patch taps (29.9 fF in A0, 32.8 fF
+  in B0).
+- Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
+- Commit feadbb1 takes every tap of a weak or crowded A0 net, or one more
+  than 10 um from its patch pins, through a pair of spare inverters whose
+  first stands beside the A0 net (27 of the 29 taps on run 037's A0). Its
+  B0 trial on run 037's A0 database had not ended when this commit was
+  made.
+- A weakness found in run 037 (not a miss): the ECO route stage's hold mend
+  reads the slack estimated after repair, which a placement estimate beside
+  the endpoint lifted from -8.7 to +9.9 ps in round 1; round 2 mended the
+  endpoint (`runs/037-clean.rst`, section 2).
+
+Everything else that sign-off judges passed on both revisions in run 037,
+and B0 passed its frozen check (no cell added, removed, moved or resized),
+equivalence against the patched RTL, the B0 bench runs and the XOR of every
+layer below M1 (`gds_xor: PASS, 0 of 18 layers below M1 differ`). Earlier
+records: run 032 (bdd30db), A0 SIGNOFF PASS; run 036 (2a69dd8), A0 missed
+FF hold by 8.2 ps and slew by 2 ps, B0 setup -145.1 ps.
 
 ## Targets and results
 
-The specification's targets against the measured results of A0 of record
-(run 032, commit bdd30db) and of run 036 (commit 2a69dd8) for A0 and B0.
-SRAM timing and power rest on typical-only abstract views, so every figure
-that involves an SRAM is an estimate.
+The specification's targets against the measured results of run 037
+(commit 5474a15) for A0 and B0, from the sign-off runs' reports and the
+targets script. SRAM timing and power rest on typical-only abstract views,
+so every figure that involves an SRAM is an estimate.
 
-| Target | Specification | A0, run 032 (bdd30db) | A0, run 036 (2a69dd8) | B0, run 036 (2a69dd8) |
-|---|---|---|---|---|
-| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles, met | 60,376, met | 63,059, met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +1.6 ps SS, +129.1 TT, +187.4 FF, met | +1.2 ps SS, +130.1 TT, +192.8 FF, met | -145.1 ps SS (192 endpoints), +129.9 TT, +192.3 FF, **missed** |
-| Hold, SS, TT and FF, both modes | >= 0 | +31.9 SS, +16.7 TT, +7.8 ps FF, met | +29.7 SS, +6.9 TT, -8.2 ps FF, **missed** | +29.6 SS, +6.9 TT, -8.2 ps FF, **missed** |
-| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +575.3 ps SS, met | +579.5 ps SS, met | +579.4 ps SS, met |
-| Port register skew | 5% of the period | 33.8 ps SS (43.4 ps), met | 33.7 ps SS, met | 33.8 ps SS, met |
-| Clock pin slew | at most 60 ps at TT | 45.7 ps, met | 55.7 ps, met | 55.7 ps, met |
-| Slew, capacitance | 320 ps, Liberty capacitance | worst 319.2 ps, met | 2 pins over at SS, 322.0 ps, **missed** | 27 pins over at SS (533.4 ps), 4 at TT, **missed** |
-| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met | same, met |
-| Utilization | 52 +- 3% | 51.79%, met | 51.90%, met | 51.90%, met |
-| Signal routing | M1 to M7 | no router marker, met | met | met (749 nets rerouted) |
-| SLVT share | at most 32% of cells | 1.2%, met | 1.3%, met | 1.3%, met |
-| Static IR drop | at most 3% | 1.92% at 108.9 mW (estimate), met | 1.92% at 109.0 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
-| DRC, LVS | the kit's deck | no violation in 87 of 435 windows; no open or short, met | met | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 106 groups, 2.29%, 14.5 um, met | 114 groups, 2.47%, 14.5 um, met | as A0 |
-| Scan | 16 chains, every flop in one | 7,901 flops shifted, met | met | met |
-| Coverage | 90% lines and branches | 99.8%, 99.4%, met | 99.8%, 99.4%, met | 100%, 99.7%, met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20, met | 30 of 30, 18 of 20, met | 30 of 30, 19 of 20, met |
-| Function after layout, equivalence | gate simulation, equivalence | pass | pass | pass (against A0 RTL plus patch) |
-| Metal-only | no cell added, removed, moved or resized; base layers equal | -- | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
-| Cell count | about 48,000 placed | 60,066 placed (46,946 synthesized) | 60,616 | 60,616 |
+| Target | Specification | A0, run 037 (5474a15) | B0, run 037 (5474a15) |
+|---|---|---|---|
+| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles, met | 63,059 cycles, met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +1.2 ps SS, +130.1 TT, +193.0 FF, met | -79.1 ps SS (58 endpoints), +129.2 TT, +192.2 FF, **missed** |
+| Hold, SS, TT and FF, both modes | >= 0 | +31.4 SS, +16.7 TT, +7.1 ps FF, met | +31.3 SS, +16.7 TT, +7.0 ps FF, met |
+| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +579.5 ps SS, met | +579.5 ps SS, met |
+| Port register skew | 5% of the period | 33.7 ps SS (43.4 ps), met | 33.7 ps SS, met |
+| Clock pin slew | at most 60 ps at TT | 55.7 ps, met | 55.7 ps, met |
+| Slew, capacitance | 320 ps, Liberty capacitance | no pin over, met | 10 pins over at SS (403.0 ps), 6 at TT, 4 at FF, **missed** |
+| Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met |
+| Utilization | 52 +- 3% | 51.90%, met | 51.90%, met |
+| Signal routing | M1 to M7 | no router marker, met | no marker, met (554 nets rerouted) |
+| SLVT share | at most 32% of cells | 1.3%, met | as A0 |
+| Static IR drop | at most 3% | 1.92% at 109.0 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
+| DRC, LVS | the kit's deck | no violation in 87 of 435 windows; no open or short, met | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 114 groups, 2.47%, 14.5 um, met | as A0 |
+| Scan | 16 chains, every flop in one | 7,901 flops shifted, met | 7,901 flops shifted, met |
+| Coverage | 90% lines and branches | 99.8%, 99.4%, met | 100%, 99.7%, met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20, met | 30 of 30, 19 of 20, met |
+| Function after layout, equivalence | gate simulation, equivalence | pass | pass (against A0 RTL plus patch) |
+| Metal-only | no cell added, removed, moved or resized; base layers equal | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
+| Cell count | about 48,000 placed | 60,625 placed (50,642 synthesized) | 60,625 |
 
 ## Status
 
@@ -98,9 +100,8 @@ touched nets with resistance-aware global routing, and the hand-off views
 its own, netlist, SDC for `func` and `shift`); the own checks for the
 floorplan and well taps, the scan chains, the four-state simulation, the
 specification targets and the base-layer XOR of the two revisions. A0 passed
-sign-off in one `make signoff` from an empty build folder at commit bdd30db
-(run 032); at commit 2a69dd8 it misses hold at FF by 8.2 ps and slew by
-2 ps on two pins (run 036).
+sign-off in one `make signoff` from an empty build folder at commit 5474a15
+(run 037), as it did at commit bdd30db (run 032).
 
 Closed in run 029, after recorded attempts that missed them (four for slew,
 three for the clock pin):
@@ -179,7 +180,11 @@ reached no marker and brought the changed nets from 4,428 um to 3,411 um of
 wire (worst slack -1,049.7 ps to -728.2 ps at SS on the old spares). Run 036 routed and signed off B0 on this plan for the
 first time: setup at SS went from run 030's -1,049.7 ps to -145.1 ps, and the
 worst paths now start at the `smp_tready` register that the patch taps, not
-at the grant (`runs/036-clean.rst`, section 5). B0 is not signed off.
+at the grant (`runs/036-clean.rst`, section 5). Run 037 read the tapped
+signals behind their placement buffers where such copies exist (commit
+5474a15): setup at SS went to -79.1 ps, and the worst paths start at lane
+request registers whose outputs the patch taps with wire to the grant
+(`runs/037-clean.rst`, section 4). B0 is not signed off.
 
 **RTL freeze.** The RTL is frozen at commit 5cf04b0, the last change being the
 split of each lane's record write data. The outline derives from run 017's
