@@ -121,10 +121,17 @@ ran 4 h 53 min and exited with status 2.
 =========
 
 `signoff run signoff/waggan_rake.toml --release -j 4 --out
-build/signoff/release_a0` was started on run 037's build once A0 passed, and
-had not ended when this record was first committed. The B0 release run was
-not made, since B0's sign-off run failed and the release bars allow nothing
-open.
+build/signoff/release_a0` ran on run 037's build once A0 had passed, in the
+same clone (52 min 48 s, beside the B0 trial below), and ended::
+
+    SIGNOFF PASS waggan_rake: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its report marks the run as a release run; the `record` check, not
+applicable in the plain run, passed against the `runs/signoff.csv` that the
+plain run's `--record` wrote in the clone, the file committed with this
+record. The B0 release run was not made, since B0's sign-off run failed
+and the release bars allow nothing open. Release 1.0 is not made.
 
 6 Open
 ======

@@ -22,8 +22,11 @@ verdicts:
     SIGNOFF FAIL waggan_rake_b0 (not signed off): 27 passed; failed: slack,
     electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-A0 of record is run 037 at commit 5474a15. The `signoff run --release` run
-of A0 on run 037's build was still running when this commit was made.
+A0 of record is run 037 at commit 5474a15. `signoff run --release` of A0 on
+run 037's build (53 minutes on four jobs) ended:
+
+    SIGNOFF PASS waggan_rake: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 Open, each a miss of the specification's targets in run 037:
 
