@@ -140,8 +140,8 @@ and the release bars allow nothing open. Release 1.0 is not made.
   takes every tap of a weak (x1) or crowded (eight pins or more) A0 net, and
   every tap more than 10 um from its patch pins, through a pair of spare
   inverters whose first stands beside the A0 net; on run 037's A0 it put 27
-  of the 29 taps through such pairs (54 spare inverters, 236 free). A B0 trial of that commit on run 037's A0
-  database had not ended when this record was first committed.
+  of the 29 taps through such pairs (54 spare inverters, 236 free). Its B0 trial on run 037's A0 database
+  (run 038) was worse, -144.4 ps at SS, and the commit is reverted.
 - A0: the ECO route stage's hold mend reads the estimated slack after
   repair, which an estimate change beside the endpoint can lift above zero
   (section 2); a later round mended it here.

@@ -53,6 +53,7 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 036    B0 patch, 2a69dd8   B0 sign-off      -145.1    -9,387    -8.2 FF    --        0          60,616    8,746
 037    5cf04b0, 5474a15    sign-off         +1.2      0         +7.1 FF    --        0          60,625    8,747
 037    B0 patch, 5474a15   B0 sign-off      -79.1     -1,620    +7.0 FF    --        0          60,625    8,747
+038    B0 patch, feadbb1   B0 final         -144.4    -6,000    +6.8 FF    --        0          60,625    8,747
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -62,7 +63,8 @@ net name with brackets, and its figures are those of the swap stage. Run
 036's figures are the sign-off command's, SS for setup and FF for hold.
 Run 037 is the same at commit 5474a15 (`runs/037-clean.rst`): A0 passed
 sign-off and is the A0 of record, whose `runs/signoff.csv` is committed; B0
-missed setup at SS and slew.
+missed setup at SS and slew. Run 038 is a B0 trial on run 037's A0 with
+the flow's own figures (`runs/038-b0-inverter-taps.rst`).
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

@@ -39,11 +39,11 @@ Open, each a miss of the specification's targets in run 037:
   the BUFx3 copy of `smp_tready` that the patch taps (29.9 fF in A0, 32.8 fF
   in B0).
 - Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
-- Commit feadbb1 takes every tap of a weak or crowded A0 net, or one more
-  than 10 um from its patch pins, through a pair of spare inverters whose
-  first stands beside the A0 net (27 of the 29 taps on run 037's A0). Its
-  B0 trial on run 037's A0 database had not ended when this commit was
-  made.
+- Run 038 (`runs/038-b0-inverter-taps.rst`) tried taps through pairs of
+  spare inverters beside the A0 nets (commit feadbb1) on run 037's A0: B0
+  setup at SS fell to -144.4 ps in the B0 final stage, the grant loop to
+  -144.4 ps, so the change is reverted. The copy search also follows hold
+  buffers, which puts a delay cell on one tap (listed as a weakness).
 - A weakness found in run 037 (not a miss): the ECO route stage's hold mend
   reads the slack estimated after repair, which a placement estimate beside
   the endpoint lifted from -8.7 to +9.9 ps in round 1; round 2 mended the
