@@ -542,7 +542,6 @@ proc rewire {inst pin net} {
 
 set record {}
 set index 0
-set tap_pins {}
 foreach gate $gates {
     set inst [dict get $chosen gate_$index]
     $inst setDoNotTouch false
@@ -554,9 +553,7 @@ foreach gate $gates {
             set tap [lindex $member 0]
             puts [format "b0_eco: %s/%s taps %s (%d buffers behind %s)" [$inst getName] $pin_name [$tap getName] \
                 [lindex $member 1] $net_name]
-            dict lappend tap_pins [$tap getName] [list $inst $pin_name]
-        } elseif {[string match a0:* $net_name]} {
-            dict lappend tap_pins [[patch_net $net_name] getName] [list $inst $pin_name]
+            rewire $inst $pin_name $tap
         } else {
             rewire $inst $pin_name [patch_net $net_name]
         }
@@ -564,89 +561,6 @@ foreach gate $gates {
     lappend record [list [$inst getName] [[$inst getMaster] getName] [lindex $gate 0] $gate]
     incr index
 }
-
-# A far tap goes through two spare inverters: the first beside the A0 net,
-# whose load then grows by one input pin and a short wire, the second beside
-# the patch pins. On run 037's B0 the taps loaded A0 nets with their wire to
-# the grant: the stream_banks[4] register's QN went from 100.6 to 269.5 ps of
-# slew and its paths from +17.9 to -79.1 ps at SS, and the BUFx3 copy of
-# smp_tready drove 403 ps into its own tree. A tap of a strong driver within
-# 10 um, on a net of few pins, stays direct.
-set isolate_distance [expr {10.0 * $dbu}]
-
-proc take_inverter {point prefer_strong} {
-    global free dbu
-    lassign $point x y
-    set pick {}
-    set pick_cost inf
-    foreach inst [dict get $free INV] {
-        if {[spare_access $inst] == 0} continue
-        lassign [centre $inst] cx cy
-        set cost [expr {abs($cx - $x) + abs($cy - $y)}]
-        set master_name [[$inst getMaster] getName]
-        if {[string match *_R $master_name]} { set cost [expr {$cost + 3.0 * $dbu}] }
-        if {$prefer_strong && [string match INVx2* $master_name]} { set cost [expr {$cost + 2.0 * $dbu}] }
-        if {$cost < $pick_cost} {
-            set pick $inst
-            set pick_cost $cost
-        }
-    }
-    if {$pick eq ""} { error "b0_eco: no free INV spare with pin access left for a tap" }
-    dict set free INV [lsearch -all -inline -not -exact [dict get $free INV] $pick]
-    $pick setDoNotTouch false
-    return $pick
-}
-
-set isolated 0
-dict for {tap_name pins} $tap_pins {
-    set tap [$block findNet $tap_name]
-    set points {}
-    foreach item $pins {
-        lassign $item inst pin_name
-        lappend points [pin_point [$inst findITerm $pin_name]]
-    }
-    lassign [mean_point $points] px py
-    set near {}
-    set near_distance inf
-    foreach point [net_points $tap] {
-        set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
-        if {$distance < $near_distance} {
-            set near_distance $distance
-            set near $point
-        }
-    }
-    # A net of a weak driver (x1, a flop's QN) or with many pins is always
-    # taken through the pair: the router detours round the held wires, and
-    # run 037's stream_banks[4] QN gained 7 fF of wire for three pins whose
-    # mean stood within 10 um of it.
-    set driver_weak [expr {[driver_weight $tap] > 1.0}]
-    set crowded [expr {[llength [$tap getITerms]] >= 8}]
-    if {!$driver_weak && !$crowded && $near_distance <= $isolate_distance} {
-        foreach item $pins {
-            lassign $item inst pin_name
-            rewire $inst $pin_name $tap
-        }
-        continue
-    }
-    incr isolated
-    set first  [take_inverter $near 0]
-    set second [take_inverter [list $px $py] 0]
-    set middle [odb::dbNet_create $block b0_eco_tap_${isolated}_n]
-    set out    [odb::dbNet_create $block b0_eco_tap_${isolated}]
-    rewire $first A $tap
-    rewire $first Y $middle
-    rewire $second A $middle
-    rewire $second Y $out
-    foreach item $pins {
-        lassign $item inst pin_name
-        rewire $inst $pin_name $out
-    }
-    lappend record [list [$first getName] [[$first getMaster] getName] INV "tap $tap_name first of two inverters"]
-    lappend record [list [$second getName] [[$second getMaster] getName] INV "tap $tap_name second of two inverters"]
-    puts [format "b0_eco: tap of %s for %d pins %.1f um away goes through %s and %s" $tap_name [llength $pins] \
-        [expr {$near_distance / double($dbu)}] [$first getName] [$second getName]]
-}
-puts "b0_eco: $isolated far taps through spare inverter pairs"
 
 # A spare flop keeps its clock and scan connections; its QN already drives the
 # next scan input, and now the patch too.
