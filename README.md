@@ -28,6 +28,11 @@ run 037's build (53 minutes on four jobs) ended:
     SIGNOFF PASS waggan_rake: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
+The figures below come from run 037 at commit 5474a15. The commits after it
+change run records, this README, `runs/signoff.csv`, the route picture and
+`doc/integration.rst`; commit feadbb1 changed the B0 stage and is reverted,
+so the flow, constraints, RTL and B0 stage at the head are those of 5474a15.
+
 Open, each a miss of the specification's targets in run 037:
 
 - B0 setup at SS: -79.1 ps over 58 of 17,128 endpoints (1.62 ns in all).
