@@ -13,17 +13,3 @@ waggan_rake,setup_slack_ns,0.001188
 waggan_rake,synth_cells,50642
 waggan_rake,timed_endpoints,35606
 waggan_rake,wire_length_um,676348
-waggan_rake_b0,bench_batch_cycles,63059
-waggan_rake_b0,cell_area_um2,8746.63
-waggan_rake_b0,core_area_um2,40939.8
-waggan_rake_b0,die_area_um2,41871.5
-waggan_rake_b0,excepted_endpoints,336
-waggan_rake_b0,exceptions,15
-waggan_rake_b0,hold_slack_ns,0.007047
-waggan_rake_b0,max_delays_ns,0.868
-waggan_rake_b0,period_ns,0.868
-waggan_rake_b0,power_mw,109.146
-waggan_rake_b0,setup_slack_ns,-0.079096
-waggan_rake_b0,synth_cells,50767
-waggan_rake_b0,timed_endpoints,35612
-waggan_rake_b0,wire_length_um,678004
