@@ -1873,6 +1873,82 @@ module waggan_rake_tb;
     if (!error)
       fail("write during fabric reset answered OKAY, expected ERROR");
     reg_expect(ADDR_TRACKING, 32'h0000_0106, "TRACKING after a write during fabric reset");
+
+    // Transfers in their data phase when the reset takes hold
+    reg_write(ADDR_START, 32'h0000_005A);
+    reg_write(ADDR_TRACKING, 32'h0001_2345);
+    for (int offset = 0; offset < 4; offset++) begin
+      reg_expect(ADDR_START, 32'h0000_005A, "START read before a cut read");
+      fabric_reset_cut(0, ADDR_TRACKING, 32'h0, offset, 1, "TRACKING read");
+      reg_read(ADDR_TRACKING, data);
+      fabric_reset_cut(1, ADDR_TRACKING, data ^ 32'h0000_0F0F, offset, 1, "TRACKING write");
+      reg_read(ADDR_TRACKING, value[31:0]);
+      if (value[31:0] !== data && value[31:0] !== (data ^ 32'h0000_0F0F))
+        fail($sformatf("TRACKING %h after a write cut by fabric reset, expected %h or %h", value[31:0], data,
+                       data ^ 32'h0000_0F0F));
+      fabric_reset_cut(0, 16'h0028, 32'h0, offset - 2, 0, "unmapped read");
+    end
+  endtask
+
+  // Drives one transfer with its address phase at rising edge 0 and lowers
+  // fabric_rst_n at the falling edge after rising edge fall_edge, so that the
+  // front end is in reset from rising edge fall_edge + 2. The response that a
+  // rising edge takes is sampled at the falling edge before it, which holds
+  // because hreadyout and hresp come from flops alone. A transfer still open
+  // once the front end is in reset must end with both ERROR cycles.
+  task automatic fabric_reset_cut(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                  input int fall_edge, input bit must_cut, input string what);
+    string name;
+    int    taken;
+    bit    ended;
+    bit    cut;
+    bit    ready_before;
+    bit    resp_before;
+
+    name         = $sformatf("%s with fabric_rst_n falling after edge %0d of the transfer", what, fall_edge);
+    taken        = ahb_taken_count;
+    ended        = 0;
+    cut          = 0;
+    ready_before = 1;
+    resp_before  = 0;
+    for (int step = -2; !ended || step <= fall_edge; step++) begin
+      @(negedge fabric_clk);
+      if (step == fall_edge)
+        fabric_rst_n = 0;
+      if (step == -1) begin
+        ahb_hsel   = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr  = address;
+        ahb_hwrite = write;
+        ahb_hsize  = 3'd2;
+      end
+      if (step == 0) begin
+        ahb_hsel   = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = wdata;
+        if (ahb_taken_count != taken + 1)
+          fail($sformatf("%s: address phase not taken", name));
+      end
+      if (step >= 0 && !ended) begin
+        if (ahb_hreadyout) begin
+          ended = 1;
+          cut   = !fabric_sync[1];
+          if (cut && !(ahb_hresp && !ready_before && resp_before))
+            fail($sformatf("%s: ended with hresp %b after hreadyout %b hresp %b, expected the two ERROR cycles",
+                           name, ahb_hresp, ready_before, resp_before));
+        end
+        ready_before = ahb_hreadyout;
+        resp_before  = ahb_hresp;
+        if (step > 12)
+          fail($sformatf("%s: not ended 12 cycles after the reset", name));
+      end
+    end
+    if (must_cut && !cut)
+      fail($sformatf("%s: ended before the front end entered reset", name));
+
+    fabric_cycles(16);
+    fabric_rst_n = 1;
+    fabric_cycles(4);
   endtask
 
   // Holds a fabric reset for 17 cycles and starts one TRACKING access with its
