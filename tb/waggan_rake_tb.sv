@@ -984,6 +984,22 @@ module waggan_rake_tb;
     fabric_cycles(5);
   endtask
 
+  // Core reset between the parts of a run, with the bench copies of the
+  // tables cleared
+  task automatic restart_core();
+    feed_limit = 0;
+    core_rst_n = 0;
+    while (!core_in_reset())
+      @(negedge core_clk);
+    fabric_cycles(8);
+    core_rst_n = 1;
+    wait_core_side_ready();
+    for (int u = 0; u < 128; u++)
+      user_shadow[u] = '0;
+    for (int r = 0; r < 2048; r++)
+      finger_shadow[r] = '0;
+  endtask
+
   task automatic start_feed(input int source, input int limit, input int burst, input int gap);
     chip_source = source;
     feed_burst  = burst;
@@ -2294,7 +2310,13 @@ module waggan_rake_tb;
   // Users 0 to 8 fill the three combining rings while the decoder stalls.
   // Users 9 to 14 run after about 90 more words have been written: the even ones
   // at delay 0 read overwritten words, the odd ones at 300 chips do not.
+  localparam int LAG_NEWEST_SLOT = 64 + 4096 + 100;
+
   task automatic run_overrun();
+    logic [31:0] data;
+    longint      release_cycle;
+    int          late_packets;
+
     watchdog_limit = 60000;
     power_up();
     for (int user = 0; user < 15; user++) begin
@@ -2321,6 +2343,46 @@ module waggan_rake_tb;
         fail($sformatf("user %0d batch %0d stale flag %0d, expected %0d",
                        log_user[i], log_batch[i], log_stale[i], expected));
     end
+
+    // Lag of 4,096 words and more
+    restart_core();
+    for (int user = 0; user < 16; user++) begin
+      record_write(user_address(user), user_record(7, 60 + user, 2, 25'h0_0100 + 25'(user), '1));
+      record_write(finger_address(user, 0), finger_record(1, 0, 2 + 2 * (user % 8), 16'h1000, 16'h0800, 19'h0));
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    arm_packets();
+
+    start_feed(SOURCE_RANDOM, 1024, 768, 3);
+    wait_packets(16);
+    wait_chips(1024);
+    sym_ready_mode = 0;
+    start_feed(SOURCE_RANDOM, 4 * LAG_NEWEST_SLOT + 4, 4 * LAG_NEWEST_SLOT + 4, 1);
+    wait_chips(4 * LAG_NEWEST_SLOT + 4);
+    core_cycles(4);
+    reg_read(ADDR_BANKS, data);
+    if (data[19:8] !== 12'(LAG_NEWEST_SLOT))
+      fail($sformatf("BANKS newest word %0d before the decoder resumes, expected %0d", data[19:8],
+                     LAG_NEWEST_SLOT % 4096));
+    release_cycle  = core_cycle;
+    sym_ready_mode = 1;
+    expect_batches(3, 500);
+
+    // A packet of batch 1 that leaves 65 or more cycles after the release did
+    // not wait in a combining ring, so its user read after the stall.
+    late_packets = 0;
+    foreach (log_user[i]) begin
+      bit late = log_batch[i] == 2 || (log_batch[i] == 1 && log_cycle[i] >= release_cycle + 65);
+      late_packets += late;
+      if (log_batch[i] == 0 && log_stale[i])
+        fail($sformatf("user %0d batch 0 marked stale, its finger's bank is not valid and reads nothing",
+                       log_user[i]));
+      if (late && !log_stale[i])
+        fail($sformatf("user %0d batch %0d read words overwritten 16 times, lag of 4,096 or more words not marked stale",
+                       log_user[i], log_batch[i]));
+    end
+    if (late_packets < 17)
+      fail($sformatf("%0d user-batches read after the stall, expected batch 2 and part of batch 1", late_packets));
   endtask
 
   // ============================================================================
