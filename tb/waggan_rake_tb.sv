@@ -31,6 +31,7 @@ module waggan_rake_tb;
   localparam int SOURCE_ZERO   = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_FILE   = 2;
+  localparam int SOURCE_BANK1  = 3;
 
   // ============================================================================
   // Ports and design
@@ -286,6 +287,7 @@ module waggan_rake_tb;
       case (chip_source)
         SOURCE_FILE:   smp_tdata = file_chips[feed_index];
         SOURCE_RANDOM: smp_tdata = {$urandom, $urandom, $urandom, $urandom};
+        SOURCE_BANK1:  smp_tdata = {64'h0, 16'($urandom), 16'h0, 16'($urandom), 16'h0};
         default:       smp_tdata = '0;
       endcase
     end else begin
@@ -2025,6 +2027,9 @@ module waggan_rake_tb;
     logic [63:0] other_host;
     logic [63:0] value;
     logic [63:0] expected;
+    logic [63:0] finger_start;
+    logic [63:0] finger_moved;
+    logic [63:0] finger_idle;
     int          fingers [3];
 
     watchdog_limit = 20000;
@@ -2083,6 +2088,69 @@ module waggan_rake_tb;
         record_expect(finger_address(user, finger), expected,
                       $sformatf("user %0d finger %0d after a pilot batch of zero chips", user, finger));
       end
+
+    // Finger 15 rewritten between the lane's scan and its start. Only bank 1
+    // carries signal, so the fingers on banks 0 and 2 add zero and any stream
+    // of bank 1 shows in the packet.
+    restart_core();
+    finger_start = finger_record(1, 0, 24, 16'h3000, 16'hD000, 19'h0);
+    finger_moved = finger_record(1, 0, 25, 16'h7000, 16'h7000, 19'h0_0456);
+    finger_idle  = finger_record(0, 0, 24, 16'h1357, 16'hE000, 19'h0_0123);
+    record_write(finger_address(9, 0), finger_record(1, 0, 33, 16'h0, 16'h0, 19'h0));
+    record_write(finger_address(9, 0), '0);
+    record_write(user_address(0), user_record(7, 40, 7, 25'h0_5A5A, '1));
+    for (int finger = 0; finger < 6; finger++)
+      record_write(finger_address(0, finger),
+                   finger_record(1, finger[0], 2 + 4 * finger, 16'h2000, 16'hE000, 19'h0));
+    record_write(finger_address(0, 15), finger_start);
+    reg_expect(ADDR_TAGS, 32'h7, "TAGS with banks 0 to 2 tagged");
+    reg_write(ADDR_CONTROL, 32'h1);
+    arm_packets();
+    packet_zero_data = 0;
+
+    // Bank 1 written up to slot 150, then untagged and not valid for batch 1
+    start_feed(SOURCE_BANK1, 1300, 768, 6);
+    wait_chips(600);
+    reg_write(ADDR_TAGS, 32'h2);
+    reg_expect(ADDR_TAGS, 32'h5, "TAGS after clearing bank 1");
+    reg_write(finger_address(0, 15), finger_moved[31:0]);
+    finger_race(1, finger_moved, "finger 15 moved onto bank 1");
+
+    record_write(finger_address(0, 15), finger_start);
+    reg_write(finger_address(0, 15), finger_idle[31:0]);
+    finger_race(2, finger_idle, "finger 15 written with ACT clear");
+    expect_batches(3, 300);
+  endtask
+
+  // Completes the high-half write of finger 15 of user 0 between 60 and 250
+  // cycles after the tick of a batch: after the lane's scan and before the
+  // finger's start, which follows six fingers of about 70 cycles.
+  task automatic finger_race(input int batch, input logic [63:0] host, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    longint      lag;
+
+    if (tick_cycle.exists(batch))
+      fail($sformatf("%s: setup ended after the tick of batch %0d", what, batch));
+    while (!tick_cycle.exists(batch))
+      @(negedge core_clk);
+    core_cycles(50);
+    ahb_post(1, finger_address(0, 15) + 16'd4, host[63:32]);
+    ahb_wait(rdata, error, aborted);
+    lag = core_cycle - tick_cycle[batch];
+    if (error || aborted)
+      fail($sformatf("%s: high-half write not served", what));
+    if (lag < 60 || lag > 250 || user_packets[0] != batch)
+      fail($sformatf("%s: write ended %0d cycles after the tick of batch %0d, outside the lane's hold", what, lag,
+                     batch));
+
+    while (user_packets[0] <= batch)
+      @(negedge core_clk);
+    if (!log_zero[log_zero.size() - 1])
+      fail($sformatf("%s: packet of batch %0d not zero, bank 1 words entered it", what, batch));
+    record_expect(finger_address(0, 15), host,
+                  $sformatf("%s: record after batch %0d, expected as the host wrote it", what, batch));
   endtask
 
   // ============================================================================
