@@ -984,6 +984,28 @@ module waggan_rake_tb;
     fabric_cycles(5);
   endtask
 
+  // Core reset between two parts of a run. The tables are cleared, so the
+  // bench copies and packet tracking start afresh.
+  task automatic restart_core();
+    feed_limit = 0;
+    core_rst_n = 0;
+    while (!core_in_reset())
+      @(negedge core_clk);
+    core_cycles(20);
+    core_rst_n = 1;
+    wait_core_side_ready();
+
+    for (int u = 0; u < 128; u++)
+      user_shadow[u] = '0;
+    for (int r = 0; r < 2048; r++)
+      finger_shadow[r] = '0;
+    replay_mode      = 0;
+    tick_skip        = 0;
+    packet_zero_data = 0;
+    sym_ready_mode   = 1;
+    arm_packets();
+  endtask
+
   task automatic start_feed(input int source, input int limit, input int burst, input int gap);
     chip_source = source;
     feed_burst  = burst;
@@ -2209,6 +2231,74 @@ module waggan_rake_tb;
     reg_expect(ADDR_BATCH, {12'h0, 12'(64 * START_LAST_BATCH), 8'(START_LAST_BATCH)},
                "BATCH after the last batch");
     reg_expect(ADDR_TAGS, 32'h9, "TAGS at the end");
+    check_full_batch();
+  endtask
+
+  // ============================================================================
+  // Full batch on banks 0 and 2
+  // ============================================================================
+
+  // 128 users with 16 active fingers each at even delays, so banks 0 and 2
+  // carry 1,024 fingers and 66,560 reads each. Batch 0 finds every bank stale
+  // and ends before tick 1. Batch 1 runs with chips at the real rate.
+  // Fingers draw their antenna and delay from 32 shared low halves, so that
+  // one staging write serves every record of a group and the setup costs
+  // about one transfer a record.
+  task automatic check_full_batch();
+    logic [63:0] group_record [32];
+    int          group_members [32][$];
+    int          order [2048];
+    longint      cycles;
+
+    watchdog_limit = core_cycle + 250000;
+    restart_core();
+
+    // Balanced antennas, random even delays
+    for (int group = 0; group < 32; group++)
+      group_record[group] = finger_record(1, group >= 16, 2 * $urandom_range(1023), 16'h1000, 16'h0, 19'h0);
+    for (int record = 0; record < 2048; record++)
+      order[record] = record;
+    for (int record = 2047; record > 0; record--) begin
+      int other = $urandom_range(record);
+      int value = order[record];
+      order[record] = order[other];
+      order[other]  = value;
+    end
+    for (int i = 0; i < 2048; i++)
+      group_members[16 * (i / 1024) + $urandom_range(15)].push_back(order[i]);
+
+    // Finger records by group, then users
+    foreach (group_members[group]) begin
+      if (group_members[group].size() == 0)
+        continue;
+      reg_write(ADDR_FINGER + 16'(8 * group_members[group][0]), group_record[group][31:0]);
+      foreach (group_members[group][i])
+        reg_write(ADDR_FINGER + 16'(8 * group_members[group][i]) + 16'd4,
+                  {group_record[group][63:45], 13'($urandom)});
+    end
+    for (int user = 0; user < 128; user++)
+      record_write(user_address(user), user_record(1 + user % 7, $urandom_range(149), user % 8,
+                                                   25'($urandom), 25'($urandom)));
+    reg_expect(ADDR_TAGS, 32'h5, "TAGS with every finger on banks 0 and 2");
+    reg_write(ADDR_CONTROL, 32'h1);
+    arm_packets();
+
+    // Batch 0, then chips at one per 300 cycles from tick 1
+    start_feed(SOURCE_RANDOM, 1024 + 300, 768, 12);
+    wait_chips(1024);
+    feed_gap = 300;
+    if (packets_received != 128)
+      fail($sformatf("%0d packets of batch 0 at tick 1, batch 1 must start on time", packets_received));
+
+    // Tick to last packet of batch 1
+    wait_packets(256);
+    cycles = batch_last_cycle[1] - tick_cycle[1];
+    $display("FIGURE batch_cycles %0d", cycles);
+    if (cycles > 76800)
+      fail($sformatf("full batch on two banks took %0d cycles from its tick, the batch period is 76,800", cycles));
+    foreach (log_stale[i])
+      if (log_batch[i] == 1 && log_stale[i])
+        fail($sformatf("user %0d stale in a full batch on two banks", log_user[i]));
   endtask
 
   // ============================================================================
@@ -2304,9 +2394,80 @@ module waggan_rake_tb;
   // Run: backpressure
   // ============================================================================
 
+  // Two users on long codes, four fingers each on banks 0 and 2, at four
+  // cycles a chip. The decoder stalls over ticks 4 to 6: batch 4 runs, 5 is
+  // queued and tick 6 is lost. Batch k carries position p + k and the code
+  // state of its own chips whether or not a tick was lost, and user 0 meets
+  // the frame end at the lost batch.
+  task automatic check_lost_tick();
+    logic [23:0] code_number [2]    = '{24'h3A_5C71, 24'hC0_1E0F};
+    int          first_position [2] = '{143, 60};
+    logic [63:0] initial_record [2];
+    logic [63:0] expected;
+    logic [31:0] data;
+
+    watchdog_limit = core_cycle + 40000;
+    restart_core();
+    for (int user = 0; user < 2; user++) begin
+      logic [24:0] x = x_step({1'b1, code_number[user]}, 256 * first_position[user]);
+      logic [24:0] y = y_step('1, 256 * first_position[user]);
+      initial_record[user] = user_record(3, first_position[user], 7, x, y);
+      record_write(user_address(user), initial_record[user]);
+      for (int finger = 0; finger < 4; finger++)
+        record_write(finger_address(user, finger),
+                     finger_record(1, finger[1], 2 * (150 + 61 * user + 200 * finger[1]) + 4 * finger[0],
+                                   16'h2000, 16'hE000, 19'h0));
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    arm_packets();
+
+    // Batches 0 to 3
+    start_feed(SOURCE_RANDOM, 767 + 256 * 9 + 40, 768, 4);
+    wait_packets(8);
+    if (tick_cycle.exists(4))
+      fail("batch 3 ended after tick 4, too late for the run");
+
+    // Decoder stall over ticks 4, 5 and 6
+    sym_ready_mode = 0;
+    wait_chips(767 + 256 * 6 + 1);
+    core_cycles(20);
+    reg_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("STATUS %h after ticks 4 to 6 with the decoder stalled, TICK_LOST not set", data));
+    if (packets_received != 8)
+      fail($sformatf("%0d packets with the decoder stalled, expected 8", packets_received));
+    sym_ready_mode = 1;
+
+    // Batch 6 lost, so the next packet of each user carries p + 7
+    for (int user = 0; user < 2; user++) begin
+      while (user_packets[user] < 6)
+        @(negedge core_clk);
+      user_next_position[user] = next_position(user_next_position[user]);
+    end
+    tick_skip = 1;
+    if (tick_cycle.exists(7))
+      fail("queued batch 5 ended after tick 7, too late for the run");
+
+    // Batches 7 to 9
+    expect_batches(9, 400);
+    foreach (log_stale[i])
+      if (log_batch[i] >= 6 && log_stale[i])
+        fail($sformatf("user %0d stale in batch %0d, after the lost tick", log_user[i], log_batch[i] + 1));
+
+    // Code state after ten ticks, one of them lost
+    for (int user = 0; user < 2; user++) begin
+      expected = initial_record[user];
+      repeat (10)
+        expected = user_after_batch(expected);
+      record_expect(user_address(user), expected, $sformatf("user %0d after ten ticks, one of them lost", user));
+    end
+    reg_expect(ADDR_STATUS, 32'hB, "STATUS after the lost tick");
+  endtask
+
   task automatic run_backpressure();
     thru_percent = 50;
     replay("phases", 45, 1, 0);
+    check_lost_tick();
   endtask
 
   // ============================================================================
