@@ -269,13 +269,17 @@ A core reset clears every register of the core domain, abandons a running
 batch, clears both tables (INIT_DONE is clear for 256 cycles after the reset
 ends), sets every bank's run length to 0, so every bank is stale until it has
 been written continuously again, and restarts the chip and word counts at 0.
-The slot tags are cleared. A fabric reset clears the AHB front end and the
-fabric half of the crossing. A table or register access that the core side
-has already started completes there: a write takes effect and read data is
-discarded. The AHB front end leaves reset two `fabric_clk` cycles after
-`fabric_rst_n` rises, through its synchronizer. A transfer that starts before
-that, in the first or second cycle after the reset ends, is answered with ERROR
-by a response stage that no reset clears, and later transfers are served
-normally. No transfer is ever completed OKAY without being carried out. After a core reset ends, a transfer that starts
+The slot tags are cleared. After a core reset ends, a transfer that starts
 before the AHB side sees the core out of reset ends with ERROR. Later register
 accesses complete at once, and table accesses wait for the table clear.
+
+A fabric reset clears the AHB front end and the fabric half of the crossing.
+The front end enters reset at the second rising edge of `fabric_clk` after
+`fabric_rst_n` falls, and a transfer whose data phase has not ended by that
+edge ends with ERROR in the two cycles that follow. A table or register access
+that the core side has already started completes there: a write takes effect
+and read data is discarded. The front end leaves reset two `fabric_clk` cycles
+after `fabric_rst_n` rises, through its synchronizer. A transfer that starts
+before that, in the first or second cycle after the reset ends, is answered
+with ERROR by a response stage that no reset clears, and later transfers are
+served normally. No transfer is ever completed OKAY without being carried out.

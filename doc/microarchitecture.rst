@@ -237,7 +237,10 @@ itself for unmapped addresses, a size other than a word, an unaligned address
 and while `core_ready` is low. It passes every other transfer to the crossing.
 Two registers without reset form its reset response stage. They answer a
 transfer taken while the front end's synchronized reset is still high, in the
-two cycles after `fabric_rst_n` rises, with ERROR.
+two cycles after `fabric_rst_n` rises, with ERROR. A transfer whose data phase
+is still open when that reset goes high shows the first ERROR cycle from the
+state it holds, and the stage adds the second. A completed command goes through
+a one-cycle OKAY state, so that its final cycle can be cut the same way.
 
 =====================  ====  ===================================================
 Port                   Dir   Function

@@ -38,6 +38,7 @@ module rake_ahb (
     STATE_DATA,
     STATE_ISSUE,
     STATE_WAIT,
+    STATE_OKAY,
     STATE_ERROR_FIRST,
     STATE_ERROR_LAST
   } state_t;
@@ -77,13 +78,13 @@ module rake_ahb (
         end else if (cmd_error) begin
           state_next = STATE_ERROR_FIRST;
         end else begin
-          state_next = STATE_IDLE;
+          state_next = STATE_OKAY;
         end
       end
       STATE_ERROR_FIRST: begin
         state_next = STATE_ERROR_LAST;
       end
-      // Idle or last error cycle, open to an address phase
+      // Idle or last response cycle, open to an address phase
       default: begin
         if (!take) begin
           state_next = STATE_IDLE;
@@ -129,22 +130,27 @@ module rake_ahb (
   // Reset response
   // The front end leaves reset two cycles after fabric_rst_n rises, and a
   // manager may start a transfer in that time. These flops answer it with ERROR
-  // rather than let it end OKAY unseen, so no reset may clear them.
+  // rather than let it end OKAY unseen, so no reset may clear them. A transfer
+  // still in its data phase when the reset takes hold, its OKAY cycle included,
+  // shows its first ERROR cycle at once and takes the last from this stage.
   logic reset_take;
+  logic reset_cut;
   logic reset_error_first;
   logic reset_error_last;
+  logic ready_state;
 
-  assign reset_take = take & rst;
+  assign ready_state = (state == STATE_IDLE) | (state == STATE_OKAY) | (state == STATE_ERROR_LAST);
+  assign reset_take  = take & rst;
+  assign reset_cut   = rst & (state != STATE_IDLE) & (state != STATE_ERROR_LAST);
 
   always_ff @(posedge clk) begin
     reset_error_first <= reset_take;
-    reset_error_last  <= reset_error_first;
+    reset_error_last  <= reset_error_first | reset_cut;
   end
 
   // Response
-  assign hreadyout = ~reset_error_first
-                   & ((state == STATE_IDLE) | (state == STATE_ERROR_LAST) | rst | reset_error_last);
-  assign hresp     = reset_error_first | reset_error_last
-                   | (((state == STATE_ERROR_FIRST) | (state == STATE_ERROR_LAST)) & ~rst);
+  assign hreadyout = ~reset_error_first & ((ready_state & ~reset_cut) | reset_error_last);
+  assign hresp     = reset_error_first | reset_error_last | reset_cut
+                   | (state == STATE_ERROR_FIRST) | (state == STATE_ERROR_LAST);
 
 endmodule
