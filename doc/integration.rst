@@ -69,7 +69,9 @@ east     `thru_out_*` (decoder read bus out, 545 bits)
 `core_clk` (868 ps) and `fabric_clk` (2.5 ns) are asynchronous. Each clock
 must run while its reset is low, and each reset must be held for at least 16
 cycles of its clock. The resets are taken through synchronizers inside the
-block, so they may be asserted and released at any time.
+block, so they may be asserted and released at any time. Outside reset,
+`fabric_clk` may stop while no AHB transfer is in progress, and the core domain
+runs on. `core_clk` must not stop outside its reset.
 
 The block has two modes, each with its own SDC. In `func`, `scan_en` is 0
 and the budgets of the following table apply; in `shift`, `scan_en` is 1,

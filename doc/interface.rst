@@ -119,7 +119,9 @@ A transfer ends with the ERROR response (`ahb_hresp` high for two cycles,
   through a two-flop synchronizer, so it sees the core leave reset two to three
   `fabric_clk` cycles after the core does.
 
-A write to a read-only register or field is ignored and ends OKAY.
+A transfer refused for its address or size, or because the core domain is in
+reset, has no effect. A write to a read-only register or field is ignored and
+ends OKAY.
 
 4.2 Register map
 ----------------
@@ -141,7 +143,7 @@ Address   Name         Access  Fields
 0x0014    TRACKING     RW      [17:0] THRESHOLD, 0 turns tracking off
 0x0018    PILOT        RW      [9:0] pilot bit of each slot position
 0x001C    BANKS        RO      [3:0] bank run length at least 193 now;
-                               [19:8] index of the newest written word slot
+                               [19:8] index of the newest completed word slot
 0x0020    BATCH        RO      [7:0] NUMBER of the last batch started, counted
                                modulo 256 from 0 at core reset (the first batch is 1);
                                [19:8] index of its first word slot
@@ -178,6 +180,8 @@ A 64-bit record is reached through two word addresses, the low half (bits
   half and keeps its high half in a holding register.
 - A read of the high half returns the holding register without a table access,
   that is, the high half of the record whose low half was read last.
+
+One staging register and one holding register serve both tables.
 
 Table accesses made while INIT_DONE is clear wait until the table clear ends,
 with `ahb_hreadyout` low, and are then served. A core reset during the wait
@@ -241,7 +245,7 @@ Host write to TAGS and a hardware tag set          set wins
 in one cycle
 W1C of a STATUS bit and its setting in one cycle   set wins
 Lanes with finished packets                        order free, round-robin among lanes
-Tick while a batch runs                            queued once; a further tick is dropped and sets TICK_LOST
+Tick while a batch runs and RUN is set             queued once; a further tick is dropped and sets TICK_LOST
 =================================================  =====================================================================
 
 6 Reset behaviour
@@ -279,7 +283,8 @@ The front end enters reset at the second rising edge of `fabric_clk` after
 edge ends with ERROR in the two cycles that follow. A table or register access
 that the core side has already started completes there: a write takes effect
 and read data is discarded. The front end leaves reset two `fabric_clk` cycles
-after `fabric_rst_n` rises, through its synchronizer. A transfer that starts
-before that, in the first or second cycle after the reset ends, is answered
-with ERROR by a response stage that no reset clears, and later transfers are
-served normally. No transfer is ever completed OKAY without being carried out.
+after `fabric_rst_n` rises, through its synchronizer. A transfer whose address
+phase is at the first or second rising edge of `fabric_clk` after
+`fabric_rst_n` rises is answered with ERROR by a response stage that no reset
+clears. From the third edge on, transfers are served normally. No transfer is
+ever completed OKAY without being carried out.

@@ -141,7 +141,8 @@ to become valid again, and is never left without writes.
 
 Each bank keeps a run length, the number of consecutive word slots in which it
 was written, saturating at 511. A slot with the tag clear sets it to 0. A core
-reset sets every run length to 0, so every bank is stale.
+reset sets every run length to 0, so every bank is stale. Slots are counted,
+and ticks occur, whether or not any bank is written.
 
 3.4 Batches and the tick
 ------------------------
@@ -150,7 +151,7 @@ Batch k covers user chips 256k to 256k + 255, counted in each user's own chip
 count. A user's timing offset is folded into its finger delays, so a user's
 frame of 38,400 chips (150 batches) always starts at a batch boundary.
 
-The tick of batch k is the bank write of word slot 64k + 191, the word that
+The tick of batch k is the write cycle of word slot 64k + 191, the word that
 holds chip 256k + 767, which is the last sample that any finger of batch k can
 need. Ticks occur at word slots 191, 255, 319 and so on after reset, for
 batches 0, 1, 2 and so on. The word base of batch k is 64k modulo 4,096, which
@@ -166,13 +167,16 @@ every bank stale.
 --------------------
 
 A batch starts at its tick when the run bit is set, `init_done` is set and no
-batch is running. A tick that arrives while a batch runs is queued with its
-word base and snapshot, and the queued batch starts when the running one ends.
-A tick that arrives while one is already queued is dropped and sets the status
-bit TICK_LOST. A tick that arrives while the run bit is clear is ignored.
+batch is running. A tick that arrives with the run bit set while a batch runs
+is queued with its word base and snapshot, and the queued batch starts when
+the running one ends. A tick that arrives while one is already queued is
+dropped and sets the status bit TICK_LOST. A tick that arrives while the run
+bit is clear is ignored, also while a batch runs.
 
-A batch ends when every active user has been processed and every packet of the
-batch has left on `sym_*`. Its end sets the status bit BATCH_DONE.
+A batch ends when every active user has been processed, the scheduler has
+passed all 128 user records (about four cycles each, only while a lane is
+free) and every packet of the batch has left on `sym_*`. Its end sets the
+status bit BATCH_DONE.
 
 4 Finger streams
 ================
