@@ -195,10 +195,18 @@ within 76,800 cycles of its tick at the real chip rate.
 4.2 Stale reads
 ---------------
 
-For every word read, the arbiter compares the word's index W with the index
-N of the newest word slot whose write cycle has passed. The read is stale when
-(N - W) mod 4,096 is at least 256. A user-batch in which any read of any of its
-fingers was stale is marked by bit 15 of `sym_tuser`.
+A read of word W is stale when the newest word slot N whose write cycle has
+passed lies at least 256 slots beyond W, for a lag of any length. A user-batch
+in which any read of any of its fingers was stale is marked by bit 15 of
+`sym_tuser`.
+
+The arbiter forms the lag as (N - W) mod 4,096 for every read, which is exact
+while the lag is below 4,096. Because no finger of batch k reads above word
+64k + 191, every read of the batch is stale once N reaches 64k + 512. The
+scheduler therefore keeps a sticky expired flag for the running and for the
+queued batch, set when N reaches 512 slots past the batch's word base and
+cleared when its tick is taken. While the running batch's flag is set, every
+read is stale whatever the modulo difference gives.
 
 4.3 Skipped fingers
 -------------------

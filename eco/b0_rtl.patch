@@ -1,6 +1,6 @@
 --- a/rtl/rake_bank_arbiter.sv
 +++ b/rtl/rake_bank_arbiter.sv
-@@ -43,6 +43,8 @@
+@@ -44,6 +44,8 @@
    rake_bank_grant #(
        .LANES(LANES)
    ) u_grant (
@@ -137,7 +137,7 @@
        REG_TRACKING:   register_rdata = {14'b0, cfg_threshold};
 --- a/rtl/waggan_rake.sv
 +++ b/rtl/waggan_rake.sv
-@@ -324,6 +324,7 @@
+@@ -326,6 +326,7 @@
    logic                     init_done;
    logic                     tick_lost;
    logic                     batch_done;
@@ -145,7 +145,7 @@
    logic                     sym_idle;
  
    logic                     host_req;
-@@ -554,6 +555,9 @@
+@@ -558,6 +559,9 @@
        .irq       (irq)
    );
  
@@ -155,7 +155,7 @@
    rake_regs u_regs (
        .clk          (core_clk),
        .rst          (core_rst),
-@@ -572,6 +576,7 @@
+@@ -576,6 +580,7 @@
        .init_done    (init_done),
        .tick_lost    (tick_lost),
        .batch_done   (batch_done),

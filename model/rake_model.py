@@ -258,7 +258,8 @@ def finger_stream(samples, antenna, delay, batch):
 
 
 def stale_read(newest_word, word):
-    return (newest_word - word) % WORD_INDEX_MOD >= BANK_WORDS
+    # Absolute slot counts, not taken modulo WORD_INDEX_MOD
+    return newest_word - word >= BANK_WORDS
 
 
 # ------------------------------------------------------------------------------

@@ -371,8 +371,9 @@ def test_a0_grant_starves_the_last_lane():
 def test_stale_read_window():
     assert not rm.stale_read(300, 45)
     assert rm.stale_read(301, 45)
-    assert not rm.stale_read(10, 4096 - 245)
-    assert rm.stale_read(10, 4096 - 246)
+    assert not rm.stale_read(4096 + 10, 4096 - 245)
+    assert rm.stale_read(4096 + 10, 4096 - 246)
+    assert rm.stale_read(64 + 4096 + 100, 64 + 60)
 
 
 def test_b0_window_overrun():

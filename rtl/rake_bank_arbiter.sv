@@ -12,6 +12,7 @@ module rake_bank_arbiter #(
     input  logic [3:0]             wr_enable,
     input  logic [7:0]             wr_addr,
     input  logic [11:0]            newest_word,
+    input  logic                   batch_expired,
 
     input  logic [LANES-1:0]       stream_start,
     input  logic [LANES-1:0][1:0]  stream_bank,
@@ -72,9 +73,10 @@ module rake_bank_arbiter #(
       end
     end
 
-    // Stale when the bank slot has since been rewritten
+    // Stale when the bank slot has since been rewritten. The age is modulo
+    // 4,096, so an expired batch marks every read stale whatever the age.
     assign age[lane]         = newest_word - word[lane];
-    assign grant_stale[lane] = |age[lane][11:8];
+    assign grant_stale[lane] = batch_expired | |age[lane][11:8];
 
     assign grant_valid[lane]  = lane_grant[lane];
     assign grant_bank[lane]   = {request[lane][3] | request[lane][2], request[lane][3] | request[lane][1]};

@@ -10,6 +10,7 @@ module rake_scheduler #(
 
     input  logic                   tick,
     input  logic [11:0]            tick_word_base,
+    input  logic [5:0]             newest_block,
     input  logic [3:0]             run_valid,
     input  logic [3:0]             gap,
 
@@ -26,6 +27,7 @@ module rake_scheduler #(
     output logic [6:0]             user_index,
     output logic [63:0]            user_record,
     output logic [11:0]            batch_word_base,
+    output logic                   batch_expired,
     output logic [3:0]             bank_valid,
 
     input  logic [LANES-1:0]       rec_req,
@@ -161,6 +163,42 @@ module rake_scheduler #(
       batch_word_base <= tick_word_base;
     end else if (start_queued) begin
       batch_word_base <= queued_base;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Expired batches
+  // ----------------------------------------------------------------------------
+
+  // No finger reads above its batch base + 191, so once the newest slot is 512
+  // words past the base every read of the batch is stale. The flags are sticky
+  // because the 12-bit word difference wraps after 4,096 slots.
+  logic running_late;
+  logic queued_late;
+  logic queued_expired;
+
+  // Word bases are multiples of 64, so the lag is counted in blocks of 64 slots.
+  assign running_late = 6'(newest_block - batch_word_base[11:6]) >= 6'd8;
+  assign queued_late  = 6'(newest_block - queued_base[11:6]) >= 6'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_expired  <= 1'b0;
+      queued_expired <= 1'b0;
+    end else begin
+      if (start_tick) begin
+        batch_expired <= 1'b0;
+      end else if (start_queued) begin
+        batch_expired <= queued_expired;
+      end else if (running && running_late) begin
+        batch_expired <= 1'b1;
+      end
+
+      if (queue_tick) begin
+        queued_expired <= 1'b0;
+      end else if (queued && queued_late) begin
+        queued_expired <= 1'b1;
+      end
     end
   end
 

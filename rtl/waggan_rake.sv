@@ -165,6 +165,7 @@ module waggan_rake #(
   logic [LANES-1:0][1:0]    grant_bank;
   logic [LANES-1:0]         grant_stale;
   logic [LANES-1:0]         grant_last;
+  logic                     batch_expired;
   logic [LANES-1:0]         word_valid;
   logic [LANES-1:0][127:0]  word_data;
   logic [LANES-1:0]         word_stale;
@@ -173,24 +174,25 @@ module waggan_rake #(
   rake_bank_arbiter #(
       .LANES(LANES)
   ) u_arbiter (
-      .clk         (core_clk),
-      .rst         (core_rst),
-      .wr_valid    (wr_valid),
-      .wr_enable   (wr_enable),
-      .wr_addr     (wr_addr),
-      .newest_word (newest_word),
-      .stream_start(stream_start),
-      .stream_bank (stream_bank),
-      .stream_first(stream_first),
-      .stream_busy (stream_busy),
-      .stream_banks(stream_banks),
-      .bank_ce     (bank_ce),
-      .bank_we     (bank_we),
-      .bank_addr   (bank_addr),
-      .grant_valid (grant_valid),
-      .grant_bank  (grant_bank),
-      .grant_stale (grant_stale),
-      .grant_last  (grant_last)
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .wr_valid     (wr_valid),
+      .wr_enable    (wr_enable),
+      .wr_addr      (wr_addr),
+      .newest_word  (newest_word),
+      .batch_expired(batch_expired),
+      .stream_start (stream_start),
+      .stream_bank  (stream_bank),
+      .stream_first (stream_first),
+      .stream_busy  (stream_busy),
+      .stream_banks (stream_banks),
+      .bank_ce      (bank_ce),
+      .bank_we      (bank_we),
+      .bank_addr    (bank_addr),
+      .grant_valid  (grant_valid),
+      .grant_bank   (grant_bank),
+      .grant_stale  (grant_stale),
+      .grant_last   (grant_last)
   );
 
   rake_bank_read #(
@@ -352,6 +354,7 @@ module waggan_rake #(
       .rst            (core_rst),
       .tick           (tick),
       .tick_word_base (tick_word_base),
+      .newest_block   (newest_word[11:6]),
       .run_valid      (run_valid),
       .gap            (gap),
       .cfg_run        (cfg_run),
@@ -366,6 +369,7 @@ module waggan_rake #(
       .user_index     (user_index),
       .user_record    (user_record),
       .batch_word_base(batch_word_base),
+      .batch_expired  (batch_expired),
       .bank_valid     (bank_valid),
       .rec_req        (rec_req),
       .rec_write      (rec_write),
