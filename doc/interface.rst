@@ -206,6 +206,13 @@ changes depends on the stored SF field.
 - A lane's write-back changes POS, X and Y only, and keeps the stored SF and
   PILOT.
 
+A tick dropped while RUN is set (TICK_LOST) needs no action, because the
+hardware advances every user over the dropped batches at the next batch
+(specification, section 5.8). A tick ignored while RUN is clear advances no
+user. Before it sets RUN again after clearing it, software must therefore
+rewrite POS, X and Y of every live user for the batch that starts at the first
+tick after RUN is set, as for a user activated with RUN clear.
+
 To give a live user new code state, software first writes SF 0, waits for a
 BATCH_DONE, and then writes the whole record with the START batch set. A user
 held back for batch START is passed over by every earlier batch, so START must
@@ -241,7 +248,8 @@ Host write to TAGS and a hardware tag set          set wins
 in one cycle
 W1C of a STATUS bit and its setting in one cycle   set wins
 Lanes with finished packets                        order free, round-robin among lanes
-Tick while a batch runs                            queued once; a further tick is dropped and sets TICK_LOST
+Tick while a batch runs                            queued once; a further tick is dropped, sets TICK_LOST, and
+                                                   advances every user at the next batch taken
 =================================================  =====================================================================
 
 6 Reset behaviour

@@ -92,7 +92,8 @@ requests its bank every cycle until it has been granted 65 times. Its request
 and address come straight from registers, the grant is combinational, and the
 bank's `ce`, `we` and `addr` are multiplexed from the write and the granted
 lane, so request, grant and address take one cycle. The stale flag of each
-grant is formed here from the word index and `newest_word`.
+grant is formed here from the word index and `newest_word`, and is forced by
+`batch_expired`.
 
 =============================  ====  ==========================================================
 Port                           Dir   Function
@@ -100,6 +101,7 @@ Port                           Dir   Function
 `wr_valid`, `wr_enable[3:0]`,  in    from ingress
 `wr_addr[7:0]`
 `newest_word[11:0]`            in    from ingress
+`batch_expired`                in    from the scheduler: every read of the running batch is stale
 `stream_start[LANES]`          in    pulse from the lane
 `stream_bank[LANES][1:0]`      in    bank of the stream
 `stream_first[LANES][11:0]`    in    absolute index of the first word
@@ -141,6 +143,7 @@ Port                           Dir   Function
 `user_index[6:0]`              in
 `user_record[63:0]`            in    user record as read at dispatch
 `batch_word_base[11:0]`        in    64k of the running batch
+`batch_skip[7:0]`              in    ticks dropped before the running batch, modulo 150
 `bank_valid[3:0]`              in    validity of each bank for the running batch, live
 `other_banks_busy[3:0]`        in    banks that other lanes are streaming
 `rec_req`                      out   record access request, held until `rec_grant`
@@ -188,6 +191,7 @@ Port                           Dir   Function
 =============================  ====  ==========================================================
 `tick`, `tick_word_base`,      in    from ingress
 `run_valid[3:0]`, `gap[3:0]`
+`newest_block[5:0]`            in    `newest_word[11:6]` from ingress
 `cfg_run`                      in    CONTROL.RUN
 `cfg_start[7:0]`               in    START: batch in which held users begin
 `batch_number[7:0]`            out   BATCH.NUMBER: batches started, modulo 256
@@ -201,6 +205,8 @@ Port                           Dir   Function
 `user_record[63:0]`,
 `batch_word_base[11:0]`
 `bank_valid[3:0]`              out   validity for the running batch
+`batch_expired`                out   newest slot 512 or more past the running batch's base
+`batch_skip[7:0]`              out   ticks dropped before the running batch, modulo 150
 `rec_*[LANES]`                 in/   the lanes' record ports
                                out
 `host_req`                     in    held until `host_ack`

@@ -355,6 +355,14 @@ chips, except at p of 149 or more, where Y is set to all ones and X to the
 state 38,144 chips earlier, which is the frame-start state. A fixed 25 x 25
 matrix over GF(2) gives each advanced state.
 
+Every batch carries a skip count s, the number of ticks dropped (section 3.5)
+since the tick before its own was taken, modulo 150. When s is not 0, the lane
+applies the advance above s times, one a cycle, to POS, X and Y of each user
+at user start, before it reads the finger records. Each user of the batch is
+therefore processed, and written back, with the position and code state of
+the batch's own chips. The count is cleared while the run bit is clear, and
+ticks ignored then advance no user (interface description, section 4.4).
+
 6 Records
 =========
 
@@ -469,8 +477,10 @@ A finger takes 65 read cycles and a tail of a few cycles, about 70 cycles with
 its record read. At LANES = 3 the busiest lane has 43 users and 688 fingers, so
 a full batch of 2,048 fingers takes about 48,000 cycles against the batch period
 of 76,800. With every finger on one bank a batch needs 133,120 bank cycles and
-cannot keep up: it runs late, the next tick is queued, and the reads of
-overwritten words are flagged. No lane or port deadlocks in that case.
+cannot keep up: it runs late, the next tick is queued, a further tick is
+dropped, and the reads of overwritten words are flagged. Every user still
+follows the frame across a dropped tick, as section 5.8 describes. No lane or
+port deadlocks in that case.
 
 8 Symbol output
 ===============

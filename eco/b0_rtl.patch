@@ -137,7 +137,7 @@
        REG_TRACKING:   register_rdata = {14'b0, cfg_threshold};
 --- a/rtl/waggan_rake.sv
 +++ b/rtl/waggan_rake.sv
-@@ -326,6 +326,7 @@
+@@ -328,6 +328,7 @@
    logic                     init_done;
    logic                     tick_lost;
    logic                     batch_done;
@@ -145,7 +145,7 @@
    logic                     sym_idle;
  
    logic                     host_req;
-@@ -558,6 +559,9 @@
+@@ -561,6 +562,9 @@
        .irq       (irq)
    );
  
@@ -155,7 +155,7 @@
    rake_regs u_regs (
        .clk          (core_clk),
        .rst          (core_rst),
-@@ -576,6 +580,7 @@
+@@ -579,6 +583,7 @@
        .init_done    (init_done),
        .tick_lost    (tick_lost),
        .batch_done   (batch_done),

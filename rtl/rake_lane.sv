@@ -19,6 +19,7 @@ module rake_lane
   input  logic [6:0]   user_index,
   input  logic [63:0]  user_record,
   input  logic [11:0]  batch_word_base,
+  input  logic [7:0]   batch_skip,
   input  logic [3:0]   bank_valid,
   input  logic [3:0]   other_banks_busy,
   output logic         rec_req,
@@ -55,6 +56,7 @@ module rake_lane
 
   typedef enum logic [3:0] {
     IDLE,
+    ADVANCE,
     SCAN,
     PICK,
     READ,
@@ -90,9 +92,16 @@ module rake_lane
   logic [24:0] user_x;
   logic [24:0] user_y;
   logic [11:0] word_base;
+  logic [7:0]  advance_count;
   logic        user_stale;
   logic        first_finger;
+  logic [7:0]  position_next;
+  logic        frame_wrap;
+  logic [24:0] x_advanced;
+  logic [24:0] y_advanced;
+  logic [24:0] x_frame_start;
 
+  // Batches of dropped ticks are stepped over one a cycle, as in the write-back.
   always_ff @(posedge clk) begin
     if (state == IDLE && user_assign) begin
       user_number <= user_index;
@@ -102,6 +111,10 @@ module rake_lane
       user_x <= user_record[38:14];
       user_y <= user_record[63:39];
       word_base <= batch_word_base;
+    end else if (state == ADVANCE) begin
+      user_position <= position_next;
+      user_x <= frame_wrap ? x_frame_start : x_advanced;
+      user_y <= frame_wrap ? 25'h1ffffff : y_advanced;
     end
   end
 
@@ -550,6 +563,7 @@ module rake_lane
       remaining <= 16'd0;
       scan_requests <= 5'd0;
       scan_responses <= 4'd0;
+      advance_count <= 8'd0;
       pick_found <= 1'b0;
       user_stale <= 1'b0;
       first_finger <= 1'b0;
@@ -568,8 +582,15 @@ module rake_lane
           if (user_assign) begin
             scan_requests <= 5'd0;
             scan_responses <= 4'd0;
+            advance_count <= batch_skip;
             user_stale <= 1'b0;
             first_finger <= 1'b1;
+            state <= (batch_skip != 8'd0) ? ADVANCE : SCAN;
+          end
+        end
+        ADVANCE: begin
+          advance_count <= advance_count - 8'd1;
+          if (advance_count == 8'd1) begin
             state <= SCAN;
           end
         end
@@ -648,12 +669,6 @@ module rake_lane
   // ============================================================================
   // Record port
   // ============================================================================
-  logic [7:0]  position_next;
-  logic        frame_wrap;
-  logic [24:0] x_advanced;
-  logic [24:0] y_advanced;
-  logic [24:0] x_frame_start;
-
   always_comb begin
     for (int m = 0; m < 25; m++) begin
       x_advanced[m] = ^(X_ADVANCE[m] & user_x);
@@ -701,7 +716,7 @@ module rake_lane
         rec_user = 1'b1;
         rec_index = {4'd0, user_number};
       end
-      IDLE, PICK, WAIT, STREAM, FINISH: begin
+      IDLE, ADVANCE, PICK, WAIT, STREAM, FINISH: begin
       end
     endcase
   end

@@ -28,6 +28,7 @@ module rake_scheduler #(
     output logic [63:0]            user_record,
     output logic [11:0]            batch_word_base,
     output logic                   batch_expired,
+    output logic [7:0]             batch_skip,
     output logic [3:0]             bank_valid,
 
     input  logic [LANES-1:0]       rec_req,
@@ -163,6 +164,42 @@ module rake_scheduler #(
       batch_word_base <= tick_word_base;
     end else if (start_queued) begin
       batch_word_base <= queued_base;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Dropped ticks
+  // ----------------------------------------------------------------------------
+
+  // Ticks dropped since the last one taken, modulo the 150 batches of a frame.
+  // Each batch taken carries the count, and its lanes advance every user by
+  // that many batches first. Clearing RUN discards the count, because software
+  // sets the users' code state again before it sets RUN.
+  logic [7:0] lost_count;
+  logic [7:0] queued_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_count <= '0;
+      batch_skip <= '0;
+    end else begin
+      if (!cfg_run || start_tick || queue_tick) begin
+        lost_count <= '0;
+      end else if (tick_lost) begin
+        lost_count <= (lost_count == 8'd149) ? 8'd0 : lost_count + 8'd1;
+      end
+
+      if (start_tick) begin
+        batch_skip <= lost_count;
+      end else if (start_queued) begin
+        batch_skip <= queued_skip;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_tick) begin
+      queued_skip <= lost_count;
     end
   end
 

@@ -223,6 +223,7 @@ module waggan_rake #(
   logic [6:0]               user_index;
   logic [63:0]              user_record;
   logic [11:0]              batch_word_base;
+  logic [7:0]               batch_skip;
   logic [3:0]               bank_valid;
 
   logic [LANES-1:0]         rec_req;
@@ -275,6 +276,7 @@ module waggan_rake #(
         .user_index      (user_index),
         .user_record     (user_record),
         .batch_word_base (batch_word_base),
+        .batch_skip      (batch_skip),
         .bank_valid      (bank_valid),
         .other_banks_busy(other_banks_busy),
         .rec_req         (rec_req[lane]),
@@ -370,6 +372,7 @@ module waggan_rake #(
       .user_record    (user_record),
       .batch_word_base(batch_word_base),
       .batch_expired  (batch_expired),
+      .batch_skip     (batch_skip),
       .bank_valid     (bank_valid),
       .rec_req        (rec_req),
       .rec_write      (rec_write),
