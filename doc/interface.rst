@@ -210,8 +210,11 @@ A tick dropped while RUN is set (TICK_LOST) needs no action, because the
 hardware advances every user over the dropped batches at the next batch
 (specification, section 5.8). A tick ignored while RUN is clear advances no
 user. Before it sets RUN again after clearing it, software must therefore
-rewrite POS, X and Y of every live user for the batch that starts at the first
-tick after RUN is set, as for a user activated with RUN clear.
+store every live user again with the position and code state of the batch
+that starts at the first tick after RUN is set, by writing SF 0 and then the
+whole record while RUN is clear. A user held back for batch START is advanced
+only over the ticks dropped just before that batch, so software that sees
+TICK_LOST while a user waits must store that user again for its START batch.
 
 To give a live user new code state, software first writes SF 0, waits for a
 BATCH_DONE, and then writes the whole record with the START batch set. A user
