@@ -210,6 +210,16 @@ changes depends on the stored SF field.
 - A lane's write-back changes POS, X and Y only, and keeps the stored SF and
   PILOT.
 
+A tick dropped while RUN is set (TICK_LOST) needs no action, because the
+hardware advances every user over the dropped batches at the next batch
+(specification, section 5.8). A tick ignored while RUN is clear advances no
+user. Before it sets RUN again after clearing it, software must therefore
+store every live user again with the position and code state of the batch
+that starts at the first tick after RUN is set, by writing SF 0 and then the
+whole record while RUN is clear. A user held back for batch START is advanced
+only over the ticks dropped just before that batch, so software that sees
+TICK_LOST while a user waits must store that user again for its START batch.
+
 To give a live user new code state, software first writes SF 0, waits for a
 BATCH_DONE, and then writes the whole record with the START batch set. A user
 held back for batch START is passed over by every earlier batch, so START must
@@ -245,7 +255,8 @@ Host write to TAGS and a hardware tag set          set wins
 in one cycle
 W1C of a STATUS bit and its setting in one cycle   set wins
 Lanes with finished packets                        order free, round-robin among lanes
-Tick while a batch runs and RUN is set             queued once; a further tick is dropped and sets TICK_LOST
+Tick while a batch runs and RUN is set             queued once; a further tick is dropped, sets TICK_LOST, and
+                                                   advances every user at the next batch taken
 =================================================  =====================================================================
 
 6 Reset behaviour

@@ -199,10 +199,18 @@ within 76,800 cycles of its tick at the real chip rate.
 4.2 Stale reads
 ---------------
 
-For every word read, the arbiter compares the word's index W with the index
-N of the newest word slot whose write cycle has passed. The read is stale when
-(N - W) mod 4,096 is at least 256. A user-batch in which any read of any of its
-fingers was stale is marked by bit 15 of `sym_tuser`.
+A read of word W is stale when the newest word slot N whose write cycle has
+passed lies at least 256 slots beyond W, for a lag of any length. A user-batch
+in which any read of any of its fingers was stale is marked by bit 15 of
+`sym_tuser`.
+
+The arbiter forms the lag as (N - W) mod 4,096 for every read, which is exact
+while the lag is below 4,096. Because no finger of batch k reads above word
+64k + 191, every read of the batch is stale once N reaches 64k + 512. The
+scheduler therefore keeps a sticky expired flag for the running and for the
+queued batch, set when N reaches 512 slots past the batch's word base and
+cleared when its tick is taken. While the running batch's flag is set, every
+read is stale whatever the modulo difference gives.
 
 4.3 Skipped fingers
 -------------------
@@ -351,6 +359,14 @@ chips, except at p of 149 or more, where Y is set to all ones and X to the
 state 38,144 chips earlier, which is the frame-start state. A fixed 25 x 25
 matrix over GF(2) gives each advanced state.
 
+Every batch carries a skip count s, the number of ticks dropped (section 3.5)
+since the tick before its own was taken, modulo 150. When s is not 0, the lane
+applies the advance above s times, one a cycle, to POS, X and Y of each user
+at user start, before it reads the finger records. Each user of the batch is
+therefore processed, and written back, with the position and code state of
+the batch's own chips. The count is cleared while the run bit is clear, and
+ticks ignored then advance no user (interface description, section 4.4).
+
 6 Records
 =========
 
@@ -465,8 +481,10 @@ A finger takes 65 read cycles and a tail of a few cycles, about 70 cycles with
 its record read. At LANES = 3 the busiest lane has 43 users and 688 fingers, so
 a full batch of 2,048 fingers takes about 48,000 cycles against the batch period
 of 76,800. With every finger on one bank a batch needs 133,120 bank cycles and
-cannot keep up: it runs late, the next tick is queued, and the reads of
-overwritten words are flagged. No lane or port deadlocks in that case.
+cannot keep up: it runs late, the next tick is queued, a further tick is
+dropped, and the reads of overwritten words are flagged. Every user still
+follows the frame across a dropped tick, as section 5.8 describes. No lane or
+port deadlocks in that case.
 
 8 Symbol output
 ===============
