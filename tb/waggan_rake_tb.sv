@@ -313,6 +313,7 @@ module waggan_rake_tb;
   int          user_packets [128];
   bit          packet_zero_data;
   bit          batch_order_check;
+  bit          position_by_tick;
   int          tick_skip;
   longint      batch_last_cycle [int];
   int          packets_received;
@@ -338,6 +339,7 @@ module waggan_rake_tb;
     staging_shadow    = '0;
     packet_zero_data  = 0;
     batch_order_check = 1;
+    position_by_tick  = 0;
     tick_skip         = 0;
     packets_received  = 0;
     last_packet_cycle = 0;
@@ -395,8 +397,15 @@ module waggan_rake_tb;
     // Properties of every packet
     if (!user_active[user])
       fail($sformatf("%s from an inactive user", name));
-    if (position != user_next_position[user])
+    // Where ticks are lost in an order the bench does not follow, a packet
+    // may lead by up to the ticks seen so far, and the run checks the end.
+    if (position_by_tick) begin
+      if ((position - user_next_position[user] + 150) % 150 > tick_cycle.num())
+        fail($sformatf("%s, more than %0d ticks past position %0d", name, tick_cycle.num(),
+                       user_next_position[user]));
+    end else if (position != user_next_position[user]) begin
       fail($sformatf("%s, expected position %0d", name, user_next_position[user]));
+    end
     if (words.size() != packet_length(user_sf[user]))
       fail($sformatf("%s has %0d words, SF code %0d needs %0d", name, words.size(),
                      user_sf[user], packet_length(user_sf[user])));
@@ -2551,6 +2560,7 @@ module waggan_rake_tb;
     reg_write(ADDR_CONTROL, 32'h1);
     arm_packets();
     packet_zero_data = 1;
+    position_by_tick = 1;
 
     start_feed(SOURCE_ZERO, 2050, 1023, 4);
     wait_chips(2050);
@@ -2578,7 +2588,20 @@ module waggan_rake_tb;
       if (log_batch[i] == batches && log_stale[i])
         fail($sformatf("user %0d stale in the batch that started on time", log_user[i]));
     reg_expect(ADDR_STATUS, 32'h9, "STATUS after the batch on time");
+
+    // The batch on time carries the position of its own tick
+    for (int user = 0; user < 10; user++)
+      if (user_next_position[3 * user] != (141 + user + batch_of_last_tick()) % 150)
+        fail($sformatf("user %0d ended at position %0d after tick %0d, expected %0d", 3 * user,
+                       user_next_position[3 * user], batch_of_last_tick(), (141 + user + batch_of_last_tick()) % 150));
   endtask
+
+  function automatic int batch_of_last_tick();
+    int last = 0;
+    foreach (tick_cycle[k])
+      last = k;
+    return last;
+  endfunction
 
   // ============================================================================
   // Run: backpressure
