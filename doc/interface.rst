@@ -231,6 +231,8 @@ one cycle
 Host write to a finger record that a lane holds    host value stored; the lane's write-back of that record is dropped
 Host write to the other half of a finger word      both kept; the lane's write-back reads the word again
 that a lane holds
+Host write to a finger record after the lane's     host value stored; the finger runs as written if ACT is set and its bank is
+scan of the user and before the finger's start     valid for the batch, and is otherwise skipped with the host value kept
 Host read of a record that a lane holds            returns the table's current value (the lane's values before its write-back)
 Host and lane access one table macro in a cycle    lane first; the host waits one or more cycles
 Two lanes read one table macro in a cycle          lower-numbered lane first

@@ -203,9 +203,11 @@ fingers was stale is marked by bit 15 of `sym_tuser`.
 4.3 Skipped fingers
 -------------------
 
-A finger whose record is active runs in batch k only if its bank is valid for
-batch k when the lane picks it (section 7.3). Otherwise it is skipped: it
-contributes no symbols and its record is not written back.
+A finger runs in batch k only if the record read at its start (section 7.2) is
+active and its bank is valid for batch k. Otherwise it is skipped: it
+contributes no symbols and its record is not written back, so a record that
+the host rewrote after the lane's scan of the user is left as written. The
+lane picks only among the fingers that its scan found active (section 7.3).
 
 5 Finger processing
 ===================

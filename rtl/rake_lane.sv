@@ -542,7 +542,10 @@ module rake_lane
   // ============================================================================
   // Lane sequence
   // ============================================================================
+  logic record_runs;
+
   assign pick_now = (state == PICK) | tail_decide;
+  assign record_runs = rec_rdata[0] & bank_valid[{rec_rdata[1], rec_rdata[2]}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -593,11 +596,17 @@ module rake_lane
             state <= WAIT;
           end
         end
+        // The record read here decides: one rewritten since the scan as
+        // inactive or onto a bank not valid for the batch is skipped.
         WAIT: begin
           if (rec_rvalid) begin
-            stream_start <= 1'b1;
-            first_finger <= 1'b0;
-            state <= STREAM;
+            if (record_runs) begin
+              stream_start <= 1'b1;
+              first_finger <= 1'b0;
+              state <= STREAM;
+            end else begin
+              state <= PICK;
+            end
           end
         end
         // The write request goes out while the tail's last values are being
