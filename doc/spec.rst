@@ -204,7 +204,8 @@ fingers was stale is marked by bit 15 of `sym_tuser`.
 -------------------
 
 A finger runs in batch k only if the record read at its start (section 7.2) is
-active and its bank is valid for batch k. Otherwise it is skipped: it
+active and its bank is valid for batch k from that read until its stream
+starts. Otherwise it is skipped: it
 contributes no symbols and its record is not written back, so a record that
 the host rewrote after the lane's scan of the user is left as written. The
 lane picks only among the fingers that its scan found active (section 7.3).
@@ -410,10 +411,13 @@ SF field is 0 is passed over, and so is a user held back for batch START
 -----------------
 
 For each user the lane reads the 16 finger records to learn which are active
-and which bank each uses, then runs the active fingers one at a time. For each
-finger it reads the record again, streams 65 words, adds the finger's symbols
-into its combining memory and, in the finger's tail, updates and writes back
-the record. After the last finger it writes back the user record and hands the
+and which bank each uses, then runs the active fingers one at a time. A finger
+starts with a second read of its record, which the lane makes while the
+previous finger streams. The finger streams 65 words and adds its symbols into
+the combining memory, and in its tail the record is updated and written back.
+The next stream is sent to the arbiter as the last word of the current one
+arrives, so the tail and write-back of one finger overlap the start of the
+next. After the last finger the lane writes back the user record and hands the
 completed packet to the symbol output.
 
 7.3 Finger pick
@@ -422,7 +426,9 @@ completed packet to the symbol output.
 Among its remaining active fingers whose bank is valid for the batch, the lane
 picks the lowest-indexed one whose bank no other lane is streaming, and
 otherwise the lowest-indexed one. Active fingers whose bank is not valid are
-skipped.
+skipped. The pick is made when the 57th word of the streaming finger arrives,
+or at once when no finger streams, so that it sees the banks the other lanes
+will be using when the picked finger starts.
 
 7.4 Bank grant
 --------------
@@ -445,7 +451,8 @@ read-modify-write of the 128-bit word and holds the macro for its two cycles,
 so no other access to that macro falls between its read and its write.
 
 A lane holds a user record from its dispatch to its write-back, and a finger
-record from the read at the finger's start to its write-back. A host write to a
+record from the read at the finger's start to its write-back. A lane holds at
+most two finger records, the next finger's and one not yet written back. A host write to a
 finger record that a lane holds wins: the host's value is stored and the lane's
 later write-back of that record is dropped. A host write to the other half of a
 shared finger word is kept, because the lane's write-back reads the word again.
@@ -459,12 +466,14 @@ write-back.
 7.6 Throughput
 --------------
 
-A finger takes 65 read cycles and a tail of a few cycles, about 70 cycles with
-its record read. At LANES = 3 the busiest lane has 43 users and 688 fingers, so
-a full batch of 2,048 fingers takes about 48,000 cycles against the batch period
-of 76,800. With every finger on one bank a batch needs 133,120 bank cycles and
-cannot keep up: it runs late, the next tick is queued, and the reads of
-overwritten words are flagged. No lane or port deadlocks in that case.
+A finger holds its bank for 65 read cycles. With its bank free a lane starts a
+finger every 68 cycles, and each user adds about 60 cycles for its dispatch,
+record scan and last write-backs. At LANES = 3 a full batch of 2,048 fingers
+spread over the four banks takes about 54,000 cycles against the batch period
+of 76,800. With every delay even only banks 0 and 2 carry fingers, 66,560 reads
+each, and a full batch takes at most about 75,000 cycles. With every finger on
+one bank a batch needs 133,120 bank cycles and cannot keep up: it runs late,
+the next tick is queued, and the reads of overwritten words are flagged. No lane or port deadlocks in that case.
 
 8 Symbol output
 ===============

@@ -25,6 +25,7 @@ module rake_lane
   output logic         rec_write,
   output logic         rec_user,
   output logic         rec_hold,
+  output logic         rec_slot,
   output logic [10:0]  rec_index,
   output logic [63:0]  rec_wdata,
   output logic [63:0]  rec_finger_wdata,
@@ -59,7 +60,6 @@ module rake_lane
     PICK,
     READ,
     WAIT,
-    STREAM,
     FINGER_WRITE,
     USER_WRITE,
     FINISH
@@ -71,6 +71,7 @@ module rake_lane
   // Combining state, shared by the sequence and the memory port
   // ============================================================================
   logic               complete_pending;
+  logic               final_pending;
   logic               lane_read;
   logic               read_returning;
   logic               old_ready;
@@ -119,7 +120,6 @@ module rake_lane
   logic             candidate_any;
   logic             pick_now;
   logic [3:0]       pick_index;
-  logic             pick_found;
   logic [3:0]       finger_index;
 
   // OR of the bits at and below each position, in four doubling steps
@@ -154,7 +154,6 @@ module rake_lane
   // ============================================================================
   // Finger record
   // ============================================================================
-  logic               finger_active;
   logic               finger_antenna;
   logic [10:0]        finger_delay;
   logic signed [15:0] finger_weight_i;
@@ -164,6 +163,16 @@ module rake_lane
   logic [7:0]         finger_offset;
   logic signed [7:0]  first_word_offset;
   logic               write_mode;
+  logic               next_full;
+  logic               next_antenna;
+  logic [10:0]        next_delay;
+  logic signed [15:0] next_weight_i;
+  logic signed [15:0] next_weight_q;
+  logic signed [18:0] next_accumulator;
+  logic               finger_load;
+  logic               load_deferred;
+  logic [63:0]        write_record;
+  logic [3:0]         write_index;
 
   assign finger_weight[0] = finger_weight_i;
   assign finger_weight[1] = finger_weight_q;
@@ -172,6 +181,7 @@ module rake_lane
   // ============================================================================
   // Despreading
   // ============================================================================
+  logic               despread_start;
   logic               symbol_valid;
   logic               symbol_last;
   logic signed [16:0] symbol_i;
@@ -187,7 +197,7 @@ module rake_lane
   rake_lane_despreader u_despreader (
     .clk           (clk),
     .rst           (rst),
-    .start         (stream_start),
+    .start         (despread_start),
     .offset_select (finger_offset),
     .spreading     (user_spreading),
     .code_x        (user_x),
@@ -512,40 +522,98 @@ module rake_lane
   // ============================================================================
   // Finger record registers
   // ============================================================================
+  // Next finger, read while the current one streams
   always_ff @(posedge clk) begin
     if (state == WAIT && rec_rvalid) begin
-      finger_active <= rec_rdata[0];
-      finger_antenna <= rec_rdata[1];
-      finger_delay <= rec_rdata[12:2];
-      finger_weight_i <= rec_rdata[28:13];
-      finger_weight_q <= rec_rdata[44:29];
-      finger_accumulator <= rec_rdata[63:45];
-      finger_offset <= 8'd1 << (rec_rdata[5:3] - 3'd1);
+      next_antenna <= rec_rdata[1];
+      next_delay <= rec_rdata[12:2];
+      next_weight_i <= rec_rdata[28:13];
+      next_weight_q <= rec_rdata[44:29];
+      next_accumulator <= rec_rdata[63:45];
       stream_bank <= {rec_rdata[1], rec_rdata[2]};
       stream_first <= word_base + 12'(first_word_offset);
+    end
+    if (stream_start) begin
+      finger_offset <= 8'd1 << (next_delay[3:1] - 3'd1);
+    end
+  end
+
+  // A stream that starts during the previous finger's tail takes its record
+  // at that tail's decision, when the old values have gone to write_record.
+  assign finger_load = (despread_start & ~(sums_final | tail_symbol | tail_reduce | tail_resolve))
+                     | (tail_decide & load_deferred);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_deferred <= 1'b0;
+    end else if (despread_start) begin
+      load_deferred <= sums_final | tail_symbol | tail_reduce | tail_resolve;
+    end else if (tail_decide) begin
+      load_deferred <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finger_load) begin
+      finger_antenna <= next_antenna;
+      finger_delay <= next_delay;
+      finger_weight_i <= next_weight_i;
+      finger_weight_q <= next_weight_q;
+      finger_accumulator <= next_accumulator;
+      finger_index <= pick_index;
     end
     // The last symbol has taken the old weight in this same cycle.
     if (tail_symbol && pilot_batch) begin
       finger_weight_i <= 16'(weight_total[0] >> 2);
       finger_weight_q <= 16'(weight_total[1] >> 2);
     end
+  end
+
+  // Write-back data, so the next finger can load while the write waits
+  always_ff @(posedge clk) begin
     if (tail_decide) begin
+      write_record[63:45] <= step_clears ? 19'sd0 : tracking_saturated;
+      write_record[44:13] <= {finger_weight_q, finger_weight_i};
       if (step_down && down_applies) begin
-        finger_delay <= delay_down;
+        write_record[12:2] <= delay_down;
       end else if (step_up && up_applies) begin
-        finger_delay <= delay_up;
+        write_record[12:2] <= delay_up;
+      end else begin
+        write_record[12:2] <= finger_delay;
       end
-      finger_accumulator <= step_clears ? 19'sd0 : tracking_saturated;
+      write_record[1:0] <= {finger_antenna, 1'b1};
+      write_index <= finger_index;
     end
   end
 
   // ============================================================================
   // Lane sequence
   // ============================================================================
-  logic record_runs;
+  localparam logic [6:0] PICK_WORD = 7'd56;
 
-  assign pick_now = (state == PICK) | tail_decide;
+  logic       record_runs;
+  logic       read_allowed;
+  logic       start_go;
+  logic       stream_idle;
+  logic       start_delayed;
+  logic [1:0] unwritten;
+  logic       write_pending;
+  logic [6:0] words_received;
+  logic       pick_open;
+  logic       read_hold_slot;
+  logic       write_hold_slot;
+
+  // Two records at most are held: the next finger's and one not yet written
+  // back, one in each of the scheduler's hold slots.
+  assign read_allowed = ~next_full & ~unwritten[1] & ~write_pending & pick_open;
+  assign pick_now = (state == PICK) & read_allowed;
   assign record_runs = rec_rdata[0] & bank_valid[{rec_rdata[1], rec_rdata[2]}];
+
+  // A new stream is sent to the arbiter as the last word of the previous one
+  // arrives. The despreader starts two cycles later, in the cycle of
+  // sums_final, because its sums clear only then, and still a cycle ahead of
+  // the new stream's first word.
+  assign start_go = next_full & ~unwritten[1] & (stream_idle | (word_valid & word_last));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -553,17 +621,18 @@ module rake_lane
       remaining <= 16'd0;
       scan_requests <= 5'd0;
       scan_responses <= 4'd0;
-      pick_found <= 1'b0;
       user_stale <= 1'b0;
       first_finger <= 1'b0;
       stream_start <= 1'b0;
     end else begin
-      stream_start <= 1'b0;
+      stream_start <= start_go;
+      if (start_go) begin
+        first_finger <= 1'b0;
+      end
       if (word_valid && word_stale) begin
         user_stale <= 1'b1;
       end
       if (pick_now) begin
-        pick_found <= candidate_any;
         remaining <= remaining & ~pick_one_hot;
       end
       unique case (state)
@@ -588,38 +657,30 @@ module rake_lane
             end
           end
         end
+        // Write-back first, then the next record, and the user ends once
+        // every started finger is written back.
         PICK: begin
-          state <= candidate_any ? READ : USER_WRITE;
+          if (write_pending) begin
+            state <= FINGER_WRITE;
+          end else if (pick_now && candidate_any) begin
+            state <= READ;
+          end else if (!candidate_any && !next_full && unwritten == 2'd0) begin
+            state <= USER_WRITE;
+          end
         end
         READ: begin
           if (rec_grant) begin
             state <= WAIT;
           end
         end
-        // The record read here decides: one rewritten since the scan as
-        // inactive or onto a bank not valid for the batch is skipped.
         WAIT: begin
           if (rec_rvalid) begin
-            if (record_runs) begin
-              stream_start <= 1'b1;
-              first_finger <= 1'b0;
-              state <= STREAM;
-            end else begin
-              state <= PICK;
-            end
-          end
-        end
-        // The write request goes out while the tail's last values are being
-        // registered. The finger tables take rec_finger_wdata only with the grant,
-        // which is registered and so comes a cycle later at the earliest.
-        STREAM: begin
-          if (tail_resolve) begin
-            state <= FINGER_WRITE;
+            state <= PICK;
           end
         end
         FINGER_WRITE: begin
           if (rec_grant) begin
-            state <= pick_found ? READ : USER_WRITE;
+            state <= PICK;
           end
         end
         USER_WRITE: begin
@@ -636,21 +697,77 @@ module rake_lane
     end
   end
 
+  // The record read at the finger's start decides: one rewritten since the
+  // scan as inactive or onto a bank not valid for the batch is skipped. The
+  // bank is checked again every cycle until the stream starts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_full <= 1'b0;
+      stream_idle <= 1'b1;
+      words_received <= 7'd0;
+      pick_open <= 1'b1;
+      start_delayed <= 1'b0;
+      despread_start <= 1'b0;
+      unwritten <= 2'd0;
+      write_pending <= 1'b0;
+      read_hold_slot <= 1'b0;
+      write_hold_slot <= 1'b0;
+      rec_slot <= 1'b0;
+    end else begin
+      if (state == WAIT && rec_rvalid) begin
+        next_full <= record_runs;
+      end else if (start_go) begin
+        next_full <= 1'b0;
+      end else begin
+        next_full <= next_full & bank_valid[stream_bank];
+      end
+
+      // The next finger is picked near the end of the stream, so that the
+      // bank preference sees the other lanes as they will be at its start.
+      if (stream_start) begin
+        words_received <= 7'd0;
+      end else if (word_valid) begin
+        words_received <= words_received + 7'd1;
+      end
+      if (start_go) begin
+        pick_open <= 1'b0;
+      end else if (word_valid && words_received == PICK_WORD) begin
+        pick_open <= 1'b1;
+      end
+
+      start_delayed <= stream_start;
+      despread_start <= start_delayed;
+      if (start_go) begin
+        stream_idle <= 1'b0;
+      end else if (word_valid && word_last) begin
+        stream_idle <= 1'b1;
+      end
+
+      if (tail_decide) begin
+        write_pending <= 1'b1;
+      end else if (state == FINGER_WRITE && rec_grant) begin
+        write_pending <= 1'b0;
+      end
+
+      unwritten <= unwritten + {1'b0, start_go} - {1'b0, state == FINGER_WRITE && rec_grant};
+      if (start_go) begin
+        read_hold_slot <= ~read_hold_slot;
+      end
+      if (state == FINGER_WRITE && rec_grant) begin
+        write_hold_slot <= ~write_hold_slot;
+      end
+      if (state == PICK) begin
+        rec_slot <= write_pending ? write_hold_slot : read_hold_slot;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == SCAN && rec_rvalid) begin
       finger_bank <= {{rec_rdata[1], rec_rdata[2]}, finger_bank[15:1]};
     end
     if (pick_now) begin
       pick_index <= pick_lowest;
-    end
-    if (state == READ && rec_grant) begin
-      finger_index <= pick_index;
-    end
-    // The previous finger's last combining write (a read-modify-write at
-    // SF 256) lands at least a cycle before this record's read data, so the
-    // mode and word index change only from here on.
-    if (state == WAIT && rec_rvalid) begin
-      write_mode <= first_finger;
     end
   end
 
@@ -681,15 +798,14 @@ module rake_lane
   assign rec_wdata = {frame_wrap ? 25'h1ffffff : y_advanced,
                       frame_wrap ? x_frame_start : x_advanced,
                       user_pilot, position_next, user_spreading};
-  assign rec_finger_wdata = {finger_accumulator, finger_weight_q, finger_weight_i,
-                             finger_delay, finger_antenna, finger_active};
+  assign rec_finger_wdata = write_record;
 
   always_comb begin
     rec_req = 1'b0;
     rec_write = 1'b0;
     rec_user = 1'b0;
     rec_hold = 1'b0;
-    rec_index = {user_number, finger_index};
+    rec_index = {user_number, write_index};
     unique case (state)
       SCAN: begin
         rec_req = ~scan_requests[4];
@@ -710,7 +826,7 @@ module rake_lane
         rec_user = 1'b1;
         rec_index = {4'd0, user_number};
       end
-      IDLE, PICK, WAIT, STREAM, FINISH: begin
+      IDLE, PICK, WAIT, FINISH: begin
       end
     endcase
   end
@@ -742,7 +858,7 @@ module rake_lane
     end
     if (read_returning) begin
       old_word <= combining_rdata;
-    end else if (state == WAIT && rec_rvalid && first_finger) begin
+    end else if (state == IDLE) begin
       old_word <= 64'd0;
     end
   end
@@ -752,27 +868,38 @@ module rake_lane
       symbols_landed <= 6'd0;
       word_index <= 4'd0;
       complete_pending <= 1'b0;
+      final_pending <= 1'b0;
+      write_mode <= 1'b1;
       lane_read <= 1'b0;
       read_returning <= 1'b0;
       old_ready <= 1'b0;
     end else begin
       lane_read <= weigh_stage[3] & ~write_mode & (symbols_landed[1:0] == 2'd0);
       read_returning <= lane_read;
-      if (stream_start) begin
-        symbols_landed <= 6'd0;
-        word_index <= 4'd0;
-      end else begin
-        if (weigh_stage[3]) begin
-          symbols_landed <= symbols_landed + 6'd1;
-        end
-        if (combine_write) begin
-          word_index <= word_index + 4'd1;
-        end
+      // The counts return to zero after a finger's last word, so the next
+      // finger, which may start during this tail, needs no reset of them.
+      if (weigh_stage[3]) begin
+        symbols_landed <= (symbols_landed == last_symbol) ? 6'd0 : symbols_landed + 6'd1;
+      end
+      if (combine_write) begin
+        word_index <= final_pending ? 4'd0 : word_index + 4'd1;
       end
       if (weigh_stage[3] && (symbols_landed[1:0] == 2'd3 || symbols_landed == last_symbol)) begin
         complete_pending <= 1'b1;
       end else if (combine_write) begin
         complete_pending <= 1'b0;
+      end
+      if (weigh_stage[3] && symbols_landed == last_symbol) begin
+        final_pending <= 1'b1;
+      end else if (combine_write) begin
+        final_pending <= 1'b0;
+      end
+
+      // The first finger of a user writes its words, later ones add to them.
+      if (state == IDLE) begin
+        write_mode <= 1'b1;
+      end else if (combine_write && final_pending) begin
+        write_mode <= 1'b0;
       end
       if (read_returning) begin
         old_ready <= 1'b1;

@@ -32,6 +32,7 @@ module rake_scheduler #(
     input  logic [LANES-1:0]       rec_write,
     input  logic [LANES-1:0]       rec_user,
     input  logic [LANES-1:0]       rec_hold,
+    input  logic [LANES-1:0]       rec_slot,
     input  logic [LANES-1:0][10:0] rec_index,
     input  logic [LANES-1:0][63:0] rec_wdata,
     input  logic [LANES-1:0][63:0] rec_finger_wdata,
@@ -240,8 +241,9 @@ module rake_scheduler #(
 
   logic [LANES-1:0]            user_cancel;
   logic [LANES-1:0]            finger_cancel;
+  logic [LANES-1:0][1:0]       slot_cancel;
   logic [LANES-1:0][6:0]       user_hold;
-  logic [LANES-1:0][10:0]      finger_hold;
+  logic [LANES-1:0][1:0][10:0] finger_hold;
   logic [LANES-1:0][7:0]       lane_word;
   logic [LANES-1:0]            lane_half;
   logic [LANES-1:0][3:0]       lane_macro;
@@ -541,6 +543,7 @@ module rake_scheduler #(
         user_hold[lane]     <= '0;
         user_cancel[lane]   <= 1'b0;
         finger_hold[lane]   <= '0;
+        slot_cancel[lane]   <= '0;
         finger_cancel[lane] <= 1'b0;
       end else begin
         if (user_assign[lane]) begin
@@ -550,12 +553,15 @@ module rake_scheduler #(
           user_cancel[lane] <= 1'b1;
         end
 
-        if (|lane_read_grant[lane] & rec_hold[lane]) begin
-          finger_hold[lane]   <= rec_index[lane];
-          finger_cancel[lane] <= 1'b0;
-        end else if (host_store & ~host_user & (host_index == finger_hold[lane])) begin
-          finger_cancel[lane] <= 1'b1;
+        for (int slot = 0; slot < 2; slot++) begin
+          if (|lane_read_grant[lane] & rec_hold[lane] & (rec_slot[lane] == 1'(slot))) begin
+            finger_hold[lane][slot] <= rec_index[lane];
+            slot_cancel[lane][slot] <= 1'b0;
+          end else if (host_store & ~host_user & (host_index == finger_hold[lane][slot])) begin
+            slot_cancel[lane][slot] <= 1'b1;
+          end
         end
+        finger_cancel[lane] <= slot_cancel[lane][rec_slot[lane]];
       end
     end
   end

@@ -227,6 +227,7 @@ module waggan_rake #(
   logic [LANES-1:0]         rec_write;
   logic [LANES-1:0]         rec_user;
   logic [LANES-1:0]         rec_hold;
+  logic [LANES-1:0]         rec_slot;
   logic [LANES-1:0][10:0]   rec_index;
   logic [LANES-1:0][63:0]   rec_wdata;
   logic [LANES-1:0][63:0]   rec_finger_wdata;
@@ -279,6 +280,7 @@ module waggan_rake #(
         .rec_write       (rec_write[lane]),
         .rec_user        (rec_user[lane]),
         .rec_hold        (rec_hold[lane]),
+        .rec_slot        (rec_slot[lane]),
         .rec_index       (rec_index[lane]),
         .rec_wdata       (rec_wdata[lane]),
         .rec_finger_wdata(rec_finger_wdata[lane]),
@@ -371,6 +373,7 @@ module waggan_rake #(
       .rec_write      (rec_write),
       .rec_user       (rec_user),
       .rec_hold       (rec_hold),
+      .rec_slot       (rec_slot),
       .rec_index      (rec_index),
       .rec_wdata      (rec_wdata),
       .rec_finger_wdata(rec_finger_wdata),
