@@ -2464,10 +2464,6 @@ module waggan_rake_tb;
   localparam int LAG_NEWEST_SLOT = 64 + 4096 + 100;
 
   task automatic run_overrun();
-    logic [31:0] data;
-    longint      release_cycle;
-    int          late_packets;
-
     watchdog_limit = 60000;
     power_up();
     for (int user = 0; user < 15; user++) begin
@@ -2495,7 +2491,15 @@ module waggan_rake_tb;
                        log_user[i], log_batch[i], log_stale[i], expected));
     end
 
-    // Lag of 4,096 words and more
+  endtask
+
+  // Reads of the running and the queued batch that lag the newest slot by
+  // 4,096 words and more
+  task automatic overrun_long_lag();
+    logic [31:0] data;
+    longint      release_cycle;
+    int          late_packets;
+
     restart_core();
     for (int user = 0; user < 16; user++) begin
       record_write(user_address(user), user_record(7, 60 + user, 2, 25'h0_0100 + 25'(user), '1));
@@ -2771,6 +2775,7 @@ module waggan_rake_tb;
     #0.002;
     if (test_name == "overrun") begin
       run_overrun();
+      overrun_long_lag();
       finish_pass();
     end
   end
