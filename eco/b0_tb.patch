@@ -140,7 +140,7 @@ diff -ruN a/tb/rake_grant_probe.sv b/tb/rake_grant_probe.sv
 diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
 --- a/tb/waggan_rake_tb.sv
 +++ b/tb/waggan_rake_tb.sv
-@@ -1543,7 +1543,8 @@
+@@ -1576,7 +1576,8 @@
      wait_chips(1024);
      sym_ready_mode = 0;
      wait_chips(1540);
@@ -150,17 +150,51 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
      sym_ready_mode = 2;
      while (!(in_packet && packet_words.size() < 8 && user_sf[packet_tuser[14:8]] == 1))
        @(negedge core_clk);
-@@ -2297,7 +2298,8 @@
+@@ -2519,9 +2520,18 @@
+     if (data[19:8] !== 12'(LAG_NEWEST_SLOT))
+       fail($sformatf("BANKS newest word %0d before the decoder resumes, expected %0d", data[19:8],
+                      LAG_NEWEST_SLOT % 4096));
++    // Reads during the stall ended long ago, so only the lagging reads after
++    // the release can set WINDOW_OVERRUN again.
++    reg_write(ADDR_STATUS, 32'h4);
++    reg_read(ADDR_STATUS, data);
++    if (data[2])
++      fail("WINDOW_OVERRUN still set after a write of 1 late in the stall");
+     release_cycle  = core_cycle;
+     sym_ready_mode = 1;
+     expect_batches(3, 500);
++    reg_read(ADDR_STATUS, data);
++    if (!data[2])
++      fail("WINDOW_OVERRUN not set by reads that lag the newest slot by 4,096 words and more");
+ 
+     // A packet of batch 1 that leaves 65 or more cycles after the release did
+     // not wait in a combining ring, so its user read after the stall.
+@@ -2591,7 +2601,8 @@
      foreach (log_stale[i])
        if (log_batch[i] == batches && log_stale[i])
          fail($sformatf("user %0d stale in the batch that started on time", log_user[i]));
 -    reg_expect(ADDR_STATUS, 32'h9, "STATUS after the batch on time");
 +    // WINDOW_OVERRUN stays set from the late batches
 +    reg_expect(ADDR_STATUS, 32'hD, "STATUS after the batch on time");
+ 
+     // The batch on time carries the position of its own tick
+     for (int user = 0; user < 10; user++)
+@@ -2678,7 +2689,13 @@
+         expected = user_after_batch(expected);
+       record_expect(user_address(user), expected, $sformatf("user %0d after ten ticks, one of them lost", user));
+     end
+-    reg_expect(ADDR_STATUS, 32'hB, "STATUS after the lost tick");
++    // WINDOW_OVERRUN is set where a read of the stalled batches was stale
++    begin
++      bit stale_seen = 0;
++      foreach (log_stale[i])
++        stale_seen |= log_stale[i];
++      reg_expect(ADDR_STATUS, stale_seen ? 32'hF : 32'hB, "STATUS after the lost tick");
++    end
    endtask
  
-   // ============================================================================
-@@ -2310,6 +2312,174 @@
+   task automatic run_backpressure();
+@@ -2688,6 +2705,174 @@
    endtask
  
    // ============================================================================
@@ -335,7 +369,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
    // Run selection
    // ============================================================================
  
-@@ -2317,7 +2487,8 @@
+@@ -2695,7 +2880,8 @@
    initial begin
      #0.002;
      if (!(test_name inside {"workload", "phases", "frame_wrap", "tracking", "init", "core_reset", "fabric_reset", "host_race",
@@ -345,7 +379,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
        fail({"unknown run '", test_name, "'"});
    end
  
-@@ -2416,5 +2587,21 @@
+@@ -2795,5 +2981,21 @@
        finish_pass();
      end
    end
