@@ -51,14 +51,18 @@ proc worst_hold {} {
     return $worst
 }
 
-# Setup: every data cell on the failing paths at SS goes one step faster,
-# R to L and L to SL, once a pass, while the worst slack improves.
+# Setup: every data cell on the paths under the margin at SS goes one step
+# faster, R to L and L to SL, once a pass, while the worst slack improves.
+# The margin is kept for the metal-only revision, whose route moves A0 wires
+# beside its own: on run 039's A0 (+1.2 ps) that route alone left an A0 path
+# at -1.1 ps (ECO_SETUP_MARGIN=0 closes to zero as before).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 6.0}]
 for {set pass 0} {$pass < 6} {incr pass} {
     set start [worst_setup]
-    if {$start >= 0} break
+    if {$start >= $setup_margin} break
     set chosen {}
     foreach path [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 2000 \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $setup_margin] {
         foreach inst [path_instances $path] {
             set vt [vt_of [[$inst getMaster] getName]]
             if {$vt eq ""} continue

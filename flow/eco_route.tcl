@@ -239,6 +239,15 @@ proc spef_without {spef copy names} {
 # loads, judged on estimates like every new net of the round.
 set drive_aim_ps 300.0
 
+# Plans and judgements count a pin as a slew miss from 305 ps, 15 ps inside
+# the Liberty limit, to leave room for the metal-only revision's route. On
+# run 039's A0, 67 pins lay within 15 ps of 320 ps, and the B0 route took
+# some of them to 321 to 332 ps (ECO_SLEW_LIMIT=320 plans at the limit).
+proc slew_margin_limit {} {
+    set limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 305.0}]
+    set_max_transition $limit [current_design]
+}
+
 proc drive_info {name} {
     if {![regexp {^(.+?)x(p?)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family point number fast vt]} { return "" }
     set drive [expr {$point eq "p" ? double("0.$number") : double($number)}]
@@ -414,6 +423,7 @@ proc drivers_step {} {
     load_design $::env(ECO_ODB)
     foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
     read_budgets
+    slew_margin_limit
     plan_slew_drivers $::env(ECO_INDEX) $::env(ECO_PLAN)
 }
 
@@ -578,6 +588,7 @@ proc judge_step {} {
         foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
         read_budgets
     }
+    slew_margin_limit
     set figures [eco_figures $::env(ECO_STAGE)]
     set handle [open $report_dir/$::env(ECO_STAGE)_figures.dict w]
     puts $handle $figures
