@@ -150,7 +150,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
      sym_ready_mode = 2;
      while (!(in_packet && packet_words.size() < 8 && user_sf[packet_tuser[14:8]] == 1))
        @(negedge core_clk);
-@@ -2519,9 +2520,18 @@
+@@ -2519,8 +2520,30 @@
      if (data[19:8] !== 12'(LAG_NEWEST_SLOT))
        fail($sformatf("BANKS newest word %0d before the decoder resumes, expected %0d", data[19:8],
                       LAG_NEWEST_SLOT % 4096));
@@ -162,14 +162,26 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
 +      fail("WINDOW_OVERRUN still set after a write of 1 late in the stall");
      release_cycle  = core_cycle;
      sym_ready_mode = 1;
-     expect_batches(3, 500);
++
++    // Batch 2 starts only once batch 1 has ended, so a packet of batch 1 that
++    // read after the stall is followed by a STATUS read before any read of
++    // batch 2.
++    begin
++      bit late_seen = 0;
++      while (!late_seen) begin
++        @(negedge core_clk);
++        foreach (log_user[i])
++          if (log_batch[i] == 1 && log_cycle[i] >= release_cycle + 65)
++            late_seen = 1;
++      end
++    end
 +    reg_read(ADDR_STATUS, data);
 +    if (!data[2])
-+      fail("WINDOW_OVERRUN not set by reads that lag the newest slot by 4,096 words and more");
++      fail("WINDOW_OVERRUN not set by the reads of batch 1 that lag the newest slot by 4,096 words and more");
+     expect_batches(3, 500);
  
      // A packet of batch 1 that leaves 65 or more cycles after the release did
-     // not wait in a combining ring, so its user read after the stall.
-@@ -2591,7 +2601,8 @@
+@@ -2591,7 +2614,8 @@
      foreach (log_stale[i])
        if (log_batch[i] == batches && log_stale[i])
          fail($sformatf("user %0d stale in the batch that started on time", log_user[i]));
@@ -179,7 +191,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
  
      // The batch on time carries the position of its own tick
      for (int user = 0; user < 10; user++)
-@@ -2678,7 +2689,13 @@
+@@ -2678,7 +2702,13 @@
          expected = user_after_batch(expected);
        record_expect(user_address(user), expected, $sformatf("user %0d after ten ticks, one of them lost", user));
      end
@@ -194,7 +206,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
    endtask
  
    task automatic run_backpressure();
-@@ -2688,6 +2705,174 @@
+@@ -2688,6 +2718,174 @@
    endtask
  
    // ============================================================================
@@ -369,7 +381,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
    // Run selection
    // ============================================================================
  
-@@ -2695,7 +2880,8 @@
+@@ -2695,7 +2893,8 @@
    initial begin
      #0.002;
      if (!(test_name inside {"workload", "phases", "frame_wrap", "tracking", "init", "core_reset", "fabric_reset", "host_race",
@@ -379,7 +391,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
        fail({"unknown run '", test_name, "'"});
    end
  
-@@ -2795,5 +2981,21 @@
+@@ -2795,5 +2994,21 @@
        finish_pass();
      end
    end
