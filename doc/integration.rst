@@ -74,9 +74,11 @@ block, so they may be asserted and released at any time. Outside reset,
 runs on. `core_clk` must not stop outside its reset.
 
 The block has two modes, each with its own SDC. In `func`, `scan_en` is 0
-and the budgets of the following table apply; in `shift`, `scan_en` is 1,
-both clocks run at 100 MHz and every port has 4 ns of input and 4 ns of
-output budget.
+and the budgets of the following table apply. In `shift`, both clocks run at
+100 MHz and every port, `scan_en` included, has 4 ns of input and 4 ns of
+output budget. `scan_en` is timed there against both clocks, because it
+reaches the scan flops and clock gates of both, so its switch between shift
+and capture is timed for setup and hold at every scan flop.
 
 ================  ===================  ===================
 Interface, func   Input delay (max)    Output delay (max)

@@ -391,7 +391,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
        fail({"unknown run '", test_name, "'"});
    end
  
-@@ -2795,5 +2994,21 @@
+@@ -2795,5 +2994,22 @@
        finish_pass();
      end
    end
@@ -408,6 +408,7 @@ diff -ruN a/tb/waggan_rake_tb.sv b/tb/waggan_rake_tb.sv
 +    #0.002;
 +    if (test_name == "window_overrun") begin
 +      run_window_overrun();
++      overrun_long_lag();
 +      finish_pass();
 +    end
 +  end
