@@ -66,10 +66,17 @@ Run              Checks
                  cycle after the front end leaves reset (the third rising edge after
                  `fabric_rst_n` rises); writes to TRACKING at the first and second edges
                  and during the reset end with ERROR and are not carried out, a read at the
-                 first edge ends with ERROR, writes at the third and sixth edges take effect
+                 first edge ends with ERROR, writes at the third and sixth edges take effect;
+                 a TRACKING read and write cut in their data phase, and an unmapped read
+                 cut in its first ERROR cycle, by `fabric_rst_n` falling 0 to 3 cycles in
+                 end with both ERROR cycles, and a cut write leaves the old or new value
 `host_race`      mid-batch host writes to a held live user record (SF alone changed: the
                  host SF is stored and the lane's POS, X and Y advance is kept), a held
-                 finger record and the other half of a held finger word
+                 finger record and the other half of a held finger word; finger 15
+                 moved by the host onto an invalid bank, or written with ACT clear,
+                 between the lane's scan and the finger's start is skipped in that batch,
+                 its record reads back as written and no word of that bank enters the
+                 packet
 `user_start`     BATCH after a tick with RUN clear and in batches 1, 3 and 8; SF 0 written to
                  a held live user stops it after that batch with its advance kept; a second
                  held user written SF 0 and then whole in the same hold keeps the host
@@ -79,12 +86,21 @@ Run              Checks
                  back after batch 8 show three advances; those without fingers send zero
                  packets; a tag cleared while its bank has an active finger is set again
                  at the next start of that user, and the finger's packets are zero in
-                 batches 2 to 5 and not zero from batch 6
+                 batches 2 to 5 and not zero from batch 6; a full batch of 128 users with
+                 16 fingers each at random even delays (banks 0 and 2 only) ends within
+                 76,800 cycles of its tick and prints `FIGURE batch_cycles`
 `overrun`        a batch stalled by `sym_tready` flags its stale reads; a late batch of safe
-                 reads is not flagged
-`one_bank`       every finger on one bank: ticks queue, TICK_LOST, stale flags, no deadlock
+                 reads is not flagged; with the decoder held until the newest slot is
+                 64 + 4,096 + 100, every user-batch that read after the stall, in the
+                 running and in the queued batch, is flagged
+`one_bank`       every finger on one bank: ticks queue, TICK_LOST, stale flags, no deadlock;
+                 positions may lead over lost ticks, and the batch on time carries the
+                 position of its own tick
 `backpressure`   random `sym_tready` with bit-exact packets, through-bus data held while
-                 valid is low, interrupt on BATCH_DONE
+                 valid is low, interrupt on BATCH_DONE; two users on long codes with the
+                 decoder stalled over ticks 4 to 6 (tick 6 lost): later packets carry the
+                 position of their own batch and are not stale, and the user records read
+                 back as the written state advanced once per tick, across the frame end
 ===============  ===========================================================================
 
 Cases that need two events in one core cycle can't be aligned from the ports
@@ -132,95 +148,17 @@ Script                                 Checks                                   
                                        A0's logic
 =====================================  ================================================  ===================================================
 
-4 Surviving mutants
-===================
+4 Mutants
+=========
 
 The mutant draw of the sign-off command meets both bars. The draw depends on
-the RTL, and the change that split each lane's record write data (the finger
-tables now take `rec_finger_wdata`) gave a new one. On it the testbench catches
-30 of 30 mutants over all modules (one more is proved equivalent) and 19 of 20
-in control logic. The figures come from `signoff run signoff/waggan_rake.toml
---only coverage,mutants` at commit 5cf04b0, after `--only lock,design,bench`
-had passed with all 12 runs. The draw before that change caught 30 of 30 and
-18 of 20, and the one before it 29 of 30 and 17 of 20. The survivors of these
-draws are listed in the following table with what each changes and where it
-stands now.
-
-=========  =======================================================  ====================================================
-Mutant     Change                                                   State
-=========  =======================================================  ====================================================
-21         bit 34 of the held-user register never sets, so user     caught by `user_start`, which now activates users 3,
-           34 written whole while RUN is set is not held for        4 and 8 to 127 while RUN is set; user 34 sends a
-           batch START                                              packet in batch 4, before batch START
-109        two lanes' user write-backs requested in one cycle are   caught by `user_start`; another lane's write-back
-           both granted, and so is a request made during another    lands in the record of user 87, whose next packet
-           write-back's read-modify-write                           carries position 111 instead of 70
-91, 96     a lane's `finger_active` register also loads on the      survive; no port difference is possible, as argued
-           lane's scan read returns (91) or in every cycle of       below, but it is not proved
-           WAIT (96)
-90 (new    `state == WAIT` stuck at 1 in the load of lane 1's       survives; the same change as 91 (the register loads
-draw)      `finger_active`, so it loads on every read return        on scan read returns too), so the argument below
-                                                                    covers it, and it is not proved either
-=========  =======================================================  ====================================================
-
-Mutant 109 needs two lanes that ask for the user table in one cycle, or
-within the two cycles of another write-back's read-modify-write. Users
-without running fingers finish in dispatch order, four to five cycles apart on
-successive lanes, and no earlier run brought two requests closer than that.
-In `user_start`, one activated user in eight has two fingers on bank 3, and the
-lane that runs it falls out of step with the lanes running users without
-fingers. A probe of the scheduler's requests in a separate diagnostic build
-counted 16 user write-back requests in this run that had to wait for another
-one, 5 of them because another lane asked in the same cycle, and none in any
-other run. The probe is not part of the testbench. The mutant is caught by
-the packet position and the user records read back over AHB.
-
-The chips of `user_start` now arrive every 20 core cycles instead of 16. The
-run's longest batch takes about 3,600 cycles, and at 20 cycles a chip every
-batch still ends at least 1,500 cycles before the next tick, which the
-run's batch numbering relies on.
-
-Mutants 91, 96 and 90 (new draw) change only the cycles in which `finger_active` loads.
-The register is read only as bit 0 of the finger record written back, and
-every finger write-back follows the WAIT state of that same finger. WAIT ends
-in the cycle in which the finger's own record returns, and the register loads
-that record in this cycle under both mutants. From then until the write-back
-the lane is in STREAM and FINGER_WRITE with no read outstanding, because its
-16 scan reads all returned before PICK and its one record read has just
-returned, so no further return reaches it. The loads that mutant 96 adds in
-earlier WAIT cycles take zero read data, which is overwritten in the last one.
-Neither mutant can therefore change a port. The argument rests on the
-scheduler returning reads only to the lane that made them, so it does not hold
-for a lane taken alone. The sign-off tool's proof over the whole block stopped
-at its 20 s CPU limit without a result for both mutants.
-
-The sign-off runs of runs 029 and 032, on the same RTL and configuration,
-drew different control mutants. Run 029's sign-off run read 18 of 20: its
-survivors were 90 and 93 above (lane 1 and lane 2 `finger_active`), each
-sent to the tool's 18 CPU-second proof, whose log ended empty. Run 032's
-read 19 of 20: its draw holds neither of them, catches `u_ahb.cmd_write`
-stuck at 1 (`fabric_reset`), and has one survivor, numbered 109 in that
-draw: `state == IDLE && user_assign` stuck at 1 as the load condition of
-lane 0's `word_base`, so the register copies `batch_word_base` in every
-cycle. Why the draw changed between the two runs was not found; it is the
-sign-off command's, and this project does not change it.
-
-That survivor cannot change a port, by the following argument, which is not
-proved. `word_base` is read only while the lane is past IDLE with a user
-assigned in the current batch (`stream_first`). The scheduler changes
-`batch_word_base` only when a batch starts: on a tick while no batch runs,
-or at `batch_end`, which needs every lane's `lane_busy` low, and `lane_busy`
-is high in every state but IDLE. A lane leaves IDLE only on a user assigned
-after that start, in whose cycle both the design and the mutant load the
-same value, and `batch_word_base` holds until every lane is back in IDLE.
-So the register holds the same value as in the design whenever it is read.
-No testbench run can tell them apart, so no better test is possible; the
-testbench was not changed for it.
-
-Mutants 12 and 15 of this draw (the crossing's idle handshake) are caught by
-a part of the `fabric_reset` run that was added for them earlier. A record
-write held by the table clear is cut by a fabric reset, and the write and the
-next transfer must both take effect.
+the RTL. On the RTL of commit 84a508a the testbench catches 30 of 30 mutants
+over all modules and 20 of 20 in control logic, so no mutant survives, and
+the runs reach 100% of lines and 428 of 430 branches. The figures come from
+`signoff run signoff/waggan_rake.toml --only lock,design,bench,coverage,mutants`
+on that RTL. The two branches not reached are a lane waiting in FINISH for
+its last symbols (every run finds them landed) and the wrap of the count of
+dropped ticks at 150, which needs 150 ticks dropped in a row.
 
 5 B0 revision
 =============
@@ -277,12 +215,14 @@ Run                 Checks
                     every fourth cycle; the three packets of batch 1 leave within one stream
                     (65 cycles) of each other, and the batch lasts at least the 12 streams
                     that one bank must serve
-`window_overrun`    the whole `overrun` run, then WINDOW_OVERRUN set by its stale reads; no
+`window_overrun`    the first part of `overrun`, then WINDOW_OVERRUN set by its stale reads; no
                     `irq` with every IRQ_ENABLE bit written 1; held through two batches of
                     fresh reads; kept by a write of 0 to bit 2, cleared by a write of 1; left
                     clear by a batch of fresh reads; set again by a second forced overwrite
                     with the same stale flags; a clear written while users 10, 12 and 14 read
-                    only overwritten words leaves it set; cleared once those reads end
+                    only overwritten words leaves it set; cleared once those reads end; then
+                    the long-lag part of `overrun`, with WINDOW_OVERRUN cleared late in the
+                    stall and set again by batch 1's reads that lag by 4,096 words and more
 ==================  ==========================================================================
 
 The grant probe is bound into `rake_bank_arbiter` and keeps its own copy of
@@ -300,7 +240,7 @@ judges the grant by the packet times.
 -----------------
 
 No A0 run has fixed priority as its subject, so none is marked A0-only and
-every A0 run passes on the B0 RTL in the B0 bench. Two A0 runs read STATUS
+every A0 run passes on the B0 RTL in the B0 bench. Three A0 runs read STATUS
 after batches with stale reads, and they expect WINDOW_OVERRUN set in the B0
 bench. The A0 runs that differ on B0 are listed in the following table.
 
@@ -312,13 +252,16 @@ Run             A0 bench on the B0 RTL                       B0 bench
                                                              clears WINDOW_OVERRUN
 `one_bank`      fails: STATUS after the batch on time reads  expects 0xD
                 0xD, expected 0x9
+`backpressure`  fails where the stalled batches read a       expects 0xF where a packet of the
+                stale word: STATUS after the lost tick       stalled batches was stale, else 0xB
+                reads 0xF, expected 0xB
 `workload`      passes; `batch_cycles` is 63,059 against     unchanged
                 60,376 on A0
 ==============  ===========================================  =====================================
 
 The sign-off bench takes twelve runs at most. Its B0 list leaves out `phases`,
-whose scenario `backpressure` replays, and `overrun`, which `window_overrun`
-runs whole. Both stay in the bench and in the own build.
+whose scenario `backpressure` replays, and `overrun`, both of whose parts
+`window_overrun` runs. Both stay in the bench and in the own build.
 
 5.4 Results
 -----------
