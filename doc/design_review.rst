@@ -44,7 +44,7 @@ R4    The planned overrun condition (a tick while the         high      a stale 
 R5    The long code was never restarted at the frame          high      batches counted in each user's own chips; at           `frame_wrap`, `workload`
       boundary, so every later frame descrambled noise                  position 149 the write-back loads the frame-start
                                                                         state; inactive is a spreading-factor code
-R6    A finger's 257 chips touch 65 words, and 64 reads       medium    65 reads, about 70 cycles a finger                     `phases`, `workload` (`batch_cycles`)
+R6    A finger's 257 chips touch 65 words, and 64 reads       medium    65 reads, 68 cycles a finger with its bank free        `phases`, `workload` (`batch_cycles`)
       lose user chip 255
 R7    Spare groups of 600 cells reach only about 1% of the    high      about 100 groups, 1,300 cells, carried in the totals   `check_targets`; run 010 trial: 100
       cell area                                                                                                                groups, 2.38%, farthest cell 14.7 um
