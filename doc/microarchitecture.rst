@@ -150,6 +150,7 @@ Port                           Dir   Function
 `rec_write`                    out   write (read-modify-write of the record's half)
 `rec_user`                     out   user table (else finger table)
 `rec_hold`                     out   a read that starts a hold of the record
+`rec_slot`                     out   which of the lane's two finger holds the access uses
 `rec_index[10:0]`              out   finger record 16u + k, or user u in [6:0]
 `rec_wdata[63:0]`              out   user write-back (code state advanced), taken by the user-table port in its read cycle
 `rec_finger_wdata[63:0]`       out   finger record from the finger registers, taken by a finger-table port in the `rec_grant` cycle
@@ -176,6 +177,14 @@ Port                           Dir   Function
 `drain_ready`                  out   the combining memory's read port is free this cycle
 `drain_rdata[63:0]`            out   valid the cycle after `drain_ren`
 =============================  ====  ==========================================================
+
+A lane reads the next finger's record into a holding register while the
+current finger streams, and sends the next stream to the arbiter as the
+current one's last word arrives. The finished finger's record goes to a
+write-data register, so its write-back overlaps the next stream. A lane can
+therefore hold two finger records at once, and the scheduler keeps two finger
+holds for each lane, picked by `rec_slot`, so that a host write to either
+record drops the lane's write-back of that record.
 
 The combining memory's read port is shared. The lane's own read-modify-write
 reads have priority: `drain_ready` is low in a cycle where the lane reads, and
