@@ -15,6 +15,9 @@ set_clock_uncertainty -setup 26 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 
+# Every scan flop takes SI.
+set_case_analysis 1 [get_ports scan_en]
+
 # Resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
@@ -85,21 +88,3 @@ set_input_delay  {*}$fabric_outside -max 4000 $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
 set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0    $fabric_outputs
-
-# ------------------------------------------------------------------------------
-# Scan enable
-# ------------------------------------------------------------------------------
-
-# scan_en reaches the scan flops and clock gates of both clocks, so it is
-# budgeted against each. A change of scan_en launched by one clock's tester
-# edge is captured only by that clock's registers, and the two clocks run
-# together from the tester in shift, so the crossed pairs are not timed.
-set scan_enable [get_ports scan_en]
-
-set_input_delay  {*}$core_outside   -max 4000 $scan_enable
-set_input_delay  {*}$core_outside   -min 0    $scan_enable
-set_input_delay  {*}$fabric_outside -max 4000 -add_delay $scan_enable
-set_input_delay  {*}$fabric_outside -min 0    -add_delay $scan_enable
-
-set_false_path -from [get_clocks core_clk]   -through $scan_enable -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through $scan_enable -to [get_clocks core_clk]
