@@ -529,6 +529,31 @@ proc eco_round {index odb_in spef_in odb_out} {
         }
     }
     set nets [dict merge $nets $clock_nets]
+
+    # Pins that an earlier try of this round left without an access point
+    # (DRT-1231) get room: every net of the cells within 2 um of them is
+    # routed again too.
+    if {[info exists ::env(ECO_ACCESS_PINS)] && $::env(ECO_ACCESS_PINS) ne ""} {
+        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+        foreach name [split $::env(ECO_ACCESS_PINS) ,] {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} { error "eco_route: pin $name not found" }
+            set box [[$iterm getInst] getBBox]
+            set x0 [expr {[$box xMin] - $reach}]
+            set y0 [expr {[$box yMin] - $reach}]
+            set x1 [expr {[$box xMax] + $reach}]
+            set y1 [expr {[$box yMax] + $reach}]
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                foreach other_iterm [$inst getITerms] {
+                    set net [$other_iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
     set wired 0
     dict for {name net} $nets {
         set wire [$net getWire]
@@ -617,7 +642,27 @@ proc drive_step {} {
             eco_session drivers ECO_INDEX $index ECO_ODB $from_odb ECO_SPEF $from_spef \
                 ECO_PLAN [file rootname $odb]_drivers.plan
         }
-        eco_session round ECO_INDEX $index ECO_ODB $from_odb ECO_SPEF $from_spef ECO_OUT $odb
+        # The router can stop on a pin left without an access point by the
+        # new cells and the kept wires beside it (DRT-1231, run 046). The
+        # round is then made again with the nets around such pins routed
+        # again too, up to three times.
+        set access_pins {}
+        for {set try 0} {1} {incr try} {
+            set round_log $report_dir/eco_route_${index}_round_$try.log
+            set failed [catch {
+                exec env ECO_STEP=round ECO_INDEX=$index ECO_ODB=$from_odb ECO_SPEF=$from_spef ECO_OUT=$odb \
+                    ECO_ACCESS_PINS=[join $access_pins ,] \
+                    openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::eco_script \
+                    |& tee $round_log >@ stdout
+            } message]
+            if {!$failed} break
+            set handle [open $round_log]
+            set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+            close $handle
+            if {![llength $found] || $try >= 3} { error "eco_route: round $index failed: $message" }
+            foreach {line pin} $found { lappend access_pins $pin }
+            puts "eco_route: round $index, try [expr {$try + 2}] with the nets around [llength $access_pins] pins without access"
+        }
         set handle [open $report_dir/eco_route_${index}_markers.txt]
         set markers [string trim [read $handle]]
         close $handle
