@@ -645,7 +645,8 @@ proc drive_step {} {
         # The router can stop on a pin left without an access point by the
         # new cells and the kept wires beside it (DRT-1231, run 046). The
         # round is then made again with the nets around such pins routed
-        # again too, up to three times.
+        # again too, up to three times. Each try writes a log of its own in
+        # the reports, so that the stage log holds no error that was mended.
         set access_pins {}
         for {set try 0} {1} {incr try} {
             set round_log $report_dir/eco_route_${index}_round_$try.log
@@ -653,9 +654,12 @@ proc drive_step {} {
                 exec env ECO_STEP=round ECO_INDEX=$index ECO_ODB=$from_odb ECO_SPEF=$from_spef ECO_OUT=$odb \
                     ECO_ACCESS_PINS=[join $access_pins ,] \
                     openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::eco_script \
-                    |& tee $round_log >@ stdout
+                    >& $round_log
             } message]
-            if {!$failed} break
+            if {!$failed} {
+                puts [exec tail -n 20 $round_log]
+                break
+            }
             set handle [open $round_log]
             set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
             close $handle

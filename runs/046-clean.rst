@@ -1,0 +1,96 @@
+.. ==============================================================================
+.. 046-clean.rst    Run 046: A0 and B0 laid out again from the mended RTL
+.. ==============================================================================
+
+==============================================================
+Run 046: make signoff after the port and batch mends
+==============================================================
+
+The RTL changed for the first time since commit 5cf04b0: a transfer cut by a
+fabric reset ends with ERROR, reads that lag the newest slot by 4,096 words or
+more are stale, users follow the frame across a dropped tick, a finger record
+is checked as read at the finger's start, and the lane reads the next record
+while a finger streams (68 cycles a finger in place of about 82). Every new
+bench check fails on the RTL before its mend (commit messages of 307cfcf,
+f4e67b2, 0d984ab, 1514275 and the one_bank check). The swap stage now keeps
+6 ps of setup and the ECO route stage plans slew from 305 ps, as margins for
+the metal-only revision's route.
+
+`make signoff FLOW_THREADS=11 A0_JOBS=4 B0_THREADS=10 THREADS=8` started in a
+fresh clone of commit 84a508a with an empty build folder. Two interventions
+followed, and the run is therefore not a clean run of one commit:
+
+- Before any stage had read it, the shift SDC's new timing of `scan_en` was
+  taken back (commit 31d7c09), because the early sign-off run of CI failed on
+  it (section 4). The clone was moved to that commit at the detailed route.
+- The ECO route stage stopped on DRT-1231 (a pin without an access point,
+  `gen_lane[0].u_lane.slot_tuser[2][1]$_DFFE_PP_/SE`, a net the round had not
+  touched), the trap that `signoff help closing` describes. Commit 7c688f5
+  makes the round again with every net within 2 um of such pins rerouted,
+  and `make signoff` was started again in the same clone, from the ECO route
+  stage.
+
+1 A0 flow
+=========
+
+The stage figures at SS are listed in the following table (flow reports,
+estimates before the route, extracted after it).
+
+=====================  ==========  ==========  ==============================
+Stage                  Setup (ps)  Hold (ps)   Note
+=====================  ==========  ==========  ==============================
+placement              -0.8        +29.8       54,092 cells, 8,322 flops
+clock tree             +2.9        +7.5 FF
+global route           +10.8       +0.1 FF
+detailed route         -47.6       -11.5 FF    0 router markers
+swaps                  +7.2        -11.5 FF    718 cells faster, 37 slew pins
+ECO route, round 1     -12.9       +7.5 FF     15 slew pins at 305 ps, kept out
+=====================  ==========  ==========  ==============================
+
+The ECO route round needed three tries: each stopped on DRT-1231 at another
+scan enable pin (`slot_tuser[2][1]`, then `u_despreader.chip_q[0][91]`) until
+the nets around both were routed again (830 nets, 0 markers). Its sizing for
+the 305 ps aim then cost setup: `place10236`, taken to BUFx24 for slew,
+drives 53 fF to 51 loads, and the path from lane 1's `finger_offset[4]` to
+`chip_q[0][26]` read -12.9 ps. The round was judged worse and thrown away,
+so the final database is the swap database, with its hold miss at FF
+(-11.5 ps), 37 slew pins over 320 ps and four port registers on one leaf
+(`tick`, `tick_word_base[6]`, `u_arbiter.wr_addr[3]` and `[4]`) at +49.0 ps
+from the mean, over the 43.4 ps bound. That leaf read +34.8 ps on global
+routes.
+
+2 A0 sign-off
+=============
+
+(figures of the sign-off run follow when it ends)
+
+3 B0
+====
+
+(figures follow)
+
+4 Scan enable in shift
+======================
+
+The shift SDC was made to time `scan_en` as an input of both clocks, 4 ns
+from each clock's mean arrival with a minimum of 0. The early sign-off run of
+CI and a timing query of this run's global-route database gave:
+
+===================================================  =======================================================
+SDC                                                  Result
+===================================================  =======================================================
+both clocks, crossed pairs as false paths             constrained: crossings left with no bound; exceptions:
+                                                      the two false paths match no path
+both clocks, crossed pairs bound at 10 ns             sdc: `set_max_delay: 10 (at most 0.868)`, the locked limit
+no clock, 868 ps bound from the port, min delay 0     timing: setup -995.4 ps (the enable tree reaches 1,776 ps
+                                                      at SS), hold -239.5 ps
+both clocks, clocks timed as in step in shift         early checks pass; hold -196.4 ps at FF into `core_clk` SE
+                                                      pins from the `fabric_clk` budget
+===================================================  =======================================================
+
+The last form is the one that describes the tester: both clocks run in
+step during shift and `scan_en` changes within each clock's budget. Its
+hold miss is real under that budget, because the mean arrival of
+`fabric_clk` lies about 220 ps before that of `core_clk`, so the enable tree
+toward the `core_clk` flops needs about 200 ps more delay, which the flow
+does not put in. The SDC therefore still holds `scan_en` at 1 in shift.
