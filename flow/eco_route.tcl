@@ -239,12 +239,12 @@ proc spef_without {spef copy names} {
 # loads, judged on estimates like every new net of the round.
 set drive_aim_ps 300.0
 
-# Plans and judgements count a pin as a slew miss from 305 ps, 15 ps inside
-# the Liberty limit, to leave room for the metal-only revision's route. On
-# run 039's A0, 67 pins lay within 15 ps of 320 ps, and the B0 route took
-# some of them to 321 to 332 ps (ECO_SLEW_LIMIT=320 plans at the limit).
+# Plans and judgements count a pin as a slew miss from ECO_SLEW_LIMIT, by
+# default the Liberty limit of 320 ps. An aim of 305 ps, to leave room for
+# the metal-only revision's route, sized 46 drivers in run 046, and the
+# round lost 20 ps of setup on a lane path and was thrown away.
 proc slew_margin_limit {} {
-    set limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 305.0}]
+    set limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
     set_max_transition $limit [current_design]
 }
 
@@ -468,8 +468,28 @@ proc eco_round {index odb_in spef_in odb_out} {
     # where only the pins that miss are moved and the round is judged on its
     # extraction, port skew included.
     set clock_nets {}
+    find_core_tree
+    update_latency
+    set port_pins [port_register_pins core_clk $::latency]
     if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
         set clock_nets [move_pins_off_macros]
+    }
+
+    # Port registers more than 38 ps from the mean arrival at SS, 5 ps inside
+    # the 43.4 ps bound, go to a leaf nearer the mean. In run 046 the routed
+    # leaf of `tick` and three bank write registers came out 14 ps later than
+    # on its global route, at +49.0 ps (ECO_PORT_MOVES=0 leaves them).
+    if {![info exists ::env(ECO_PORT_MOVES)] || $::env(ECO_PORT_MOVES)} {
+        set leaf_before {}
+        foreach pin $port_pins { dict set leaf_before $pin [[[$block findITerm $pin] getNet] getName] }
+        swap_leaves $port_pins 38.0 40.0 50.0
+        foreach pin $port_pins {
+            set net [[$block findITerm $pin] getNet]
+            set old [dict get $leaf_before $pin]
+            if {[$net getName] eq $old} continue
+            dict set clock_nets $old [$block findNet $old]
+            dict set clock_nets [$net getName] $net
+        }
     }
 
     # Timing queries after the moves stop the estimator (EST-0104), so the
