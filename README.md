@@ -11,27 +11,29 @@ over AHB-Lite.
 
 ![Routed layout, run 037 (A0 final database, commit 5474a15), which run 039 (commit f8a6026) rebuilt unchanged](runs/waggan_rake_route.png)
 
-**Status: A0 is signed off; B0 is not, so the design as delivered in both
-revisions is not signed off and release 1.0 is not made.** The latest clean
-run of both revisions, run 045 (`make signoff` from a fresh clone of commit
-1b2dc6e with an empty build folder, `runs/045-clean.rst`), ended with these
-verdicts:
+**Status: the design at the head is not signed off in either revision, and
+release 1.0 is not made.** The RTL changed after the last sign-off to mend
+five defects at the ports and in the batch logic (section Open lists each),
+so the A0 sign-off of runs 045, 039 and 037 (RTL of commit 5cf04b0) no
+longer describes the head. The first layout of the mended RTL, run 046
+(`runs/046-clean.rst`), reached the final A0 stages but not a sign-off
+verdict on the ECO route settings that it found wanting, and B0 has not been
+laid out on it. The mended RTL passes every bench run (12 of 12, `make
+bench`), coverage (100% of lines, 428 of 430 branches) and the mutant draw
+(30 of 30, 20 of 20), all at commit 84a508a, and the B0 bench (14 of 14 in
+the own build, at commit b1e2af0).
+
+The last sign-off verdicts, of run 045 on the RTL before the mends
+(`make signoff` from a fresh clone of commit 1b2dc6e with an empty build
+folder, `runs/045-clean.rst`), were:
 
     SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
     SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed:
     electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Run 045 rebuilt A0 figure for figure as runs 039 and 037 did; `signoff run
---release` of A0 passed on run 039's identical build (29 passed). B0 now
-meets setup at SS, TT and FF (+0.9 ps at SS; run 039: -19.8 ps) and fails
-only slew: 14 pins at SS over 320 ps (worst 332.0 ps), all on A0 nets that
-the B0 route and repair stage moved. The flow, constraints and RTL at the
-head are those of 5474a15; the B0 stage and B0 RTL patch are those of
-1b2dc6e (grant mapped in a fixed structure, `first_lane` as a thermometer
-code, repair stage); later commits change records, documents, this README
-and add `make b0-image`. The targets table below still gives run 039's
-figures except where a run 045 figure is named in this paragraph.
+The targets table below gives run 039's figures on that RTL, except the
+throughput row, which is measured on the head's RTL.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | A0, run 039 (f8a6026) | B0, run 039 (f8a6026) |
 |---|---|---|---|
-| Throughput | batch of 2,048 fingers within 76,800 cycles | 60,376 cycles, met | 63,059 cycles, met |
+| Throughput (head RTL, `make bench`) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | not measured on the head's B0 RTL |
 | core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +1.2 ps SS, +130.1 TT, +193.0 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
 | Hold, SS, TT and FF, both modes | >= 0 | +31.4 SS, +16.7 TT, +7.1 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
 | Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +579.5 ps SS, met | +579.5 ps SS, met |
@@ -65,7 +67,29 @@ so every figure that involves an SRAM is an estimate.
 
 ## Open
 
-Each a miss of the specification's targets, or of the release, in run 045 (B0 figures of run 039 in the targets table are superseded by the status paragraph):
+Each a miss of the specification's targets, of a requirement or of the
+release at the head:
+
+- Sign-off of the mended RTL, A0 and B0, in one clean `make signoff`. Run
+  046 started clean at commit 84a508a and was carried to later commits at
+  the ECO route stage (`runs/046-clean.rst`): that stage first stopped on a
+  pin without an access point (DRT-1231), which it now mends by routing the
+  nets around such pins again, and its round at a 305 ps slew aim lost 20 ps
+  of setup and was thrown away, which left the swap database with a hold
+  miss of -11.5 ps at FF, 37 slew pins over 320 ps and four port registers
+  at +49.0 ps from the mean (bound 43.4 ps). The stage now plans at 320 ps
+  again and moves port registers beyond 38 ps to a leaf nearer the mean.
+  B0 has not been laid out on the new A0, and `eco/b0_rtl.patch` was moved
+  to the new RTL with its content unchanged.
+- `scan_en` in `shift`. The requirement is a 4 ns budget against the mean
+  clock arrival, timed for setup and hold at every scan flop. Timed against
+  both clocks, the crossed pairs must keep a bound of at most 0.868 ns
+  (false paths leave them unbounded, a 10 ns bound breaks the locked
+  limit), and with the clocks in step in shift the budget against
+  `fabric_clk` misses hold into `core_clk` SE pins by 196 ps at FF, because
+  the enable tree has no delay toward the later clock. The shift SDC still
+  holds `scan_en` at 1, so these paths are not timed
+  (`runs/046-clean.rst`, section 4).
 
 - B0 slew and setup: A0's own margin. The B0 patch now meets its cycle:
   with the grant in a fixed structure and `first_lane` as a thermometer
@@ -77,12 +101,12 @@ Each a miss of the specification's targets, or of the release, in run 045 (B0 fi
   left one A0 path at -1.1 ps and two pins at 321.3 ps (trial H), and the
   repair stage that routes such nets again with double spacing met setup
   (+0.9 ps) but moved other nets near the limit over it (10 pins, worst
-  332.0 ps). Routing them again without the rule was no better. The ways
-  left are an A0 closed with margins for the metal ECO (its ECO route stage
-  sizes only drivers of pins over 320 ps, and leaves those between 300 and
-  320 ps as they are) or a B0 route that holds every A0 wire, the
+  332.0 ps). Routing them again without the rule was no better. The swap
+  stage now keeps 6 ps of setup for the metal ECO (run 046 reached +7.2 ps
+  there), while a slew aim of 305 ps in the ECO route stage cost setup in
+  run 046 and was taken back. A B0 route that holds every A0 wire, the
   scratch-session method of `signoff help closing`, which runs 021 and 026
-  could not route with the older, scattered patch.
+  could not route with the older, scattered patch, is the other way left.
 - Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
 - The repair stage (`eco/b0_repair_eco.tcl`) adds about 50 minutes to the B0
   stage and, on run 039's A0, trades a 1.1 ps setup miss for a 12 ps slew
@@ -102,7 +126,7 @@ Each a miss of the specification's targets, or of the release, in run 045 (B0 fi
   the endpoint lifted from -8.7 to +9.9 ps in round 1; round 2 mended the
   endpoint (`runs/037-clean.rst`, section 2).
 
-Everything else that sign-off judges passed on both revisions in run 039,
+On the RTL before the mends, everything else that sign-off judges passed on both revisions in run 039,
 and B0 passed its frozen check (no cell added, removed, moved or resized),
 equivalence against the patched RTL, the cone check, the B0 bench runs and
 the XOR of every layer below M1 (`gds_xor: PASS, 0 of 18 layers below M1
@@ -113,8 +137,9 @@ run PASS, B0 setup -79.1 ps; run 032 (bdd30db), A0 SIGNOFF PASS.
 
 Closed: the specification, interface and review table; the RTL at full size
 (LANES = 3, chosen in `runs/lanes.rst`); the reference model and its
-scenario data; the testbench with twelve runs, all passing on the RTL and on
-the netlists; the constraints for `func` and `shift`; the flow from synthesis
+scenario data; the testbench with twelve runs, all passing on the head's RTL
+(on the netlists of the RTL before the mends in run 045, not yet on the
+head's); the constraints for `func` and `shift`; the flow from synthesis
 to GDS with scan, spares, grid, a clock tree with tapped gates and SRAMs that
 is balanced again on global routes, routing with no router marker, an ECO
 stage of threshold voltage swaps that changes no wire, an ECO route stage
@@ -125,9 +150,10 @@ touched nets with resistance-aware global routing, and the hand-off views
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, each written in a session of
 its own, netlist, SDC for `func` and `shift`); the own checks for the
 floorplan and well taps, the scan chains, the four-state simulation, the
-specification targets and the base-layer XOR of the two revisions. A0 passed
-sign-off in one `make signoff` from an empty build folder at commit f8a6026
-(run 039), as it did at commits 5474a15 (run 037) and bdd30db (run 032).
+specification targets and the base-layer XOR of the two revisions. Before
+the mends, A0 passed sign-off in one `make signoff` from an empty build
+folder at commit f8a6026 (run 039), as it did at commits 1b2dc6e (run 045),
+5474a15 (run 037) and bdd30db (run 032).
 
 Closed in run 029, after recorded attempts that missed them (four for slew,
 three for the clock pin):
@@ -161,12 +187,13 @@ three lanes from one register (a copy per lane is an RTL change after
 freeze). The clock tree image (`runs/waggan_rake_clock.png`) shows many leaf
 nets that fan out across the SRAMs.
 
-`.ci/run` from a clean clone of commit 1b2dc6e with an empty HOME passed 9 of
-9 steps on this machine with three threads in 543 s (9.1 minutes, beside the
-A0 flow of run 045 on eleven threads), within the 20 minutes that CI aims
-at; CI runs no B0 step, and the commits after 1b2dc6e change records,
-documents, this README and the B0 picture target. At 7cce7ce it passed in
-825 s, at f8a6026 in 562 s.
+`.ci/run` from a clean clone of commit 7c688f5 with an empty HOME passed 9 of
+9 steps on this machine with three threads in 704 s (11.7 minutes, beside
+run 046 on eleven threads), within the 20 minutes that CI aims at; CI runs
+no B0 step, and the commits after 7c688f5 change the ECO route stage, which
+CI does not reach, records, documents and this README. At 1b2dc6e it passed
+in 543 s. The same CI at 84a508a failed its early sign-off run on the
+`scan_en` timing that commit 31d7c09 took back.
 
 **B0 revision.** The round-robin bank grant and the sticky WINDOW_OVERRUN
 bit are patches in `eco/`, applied by `make b0-rtl` to a copy; the B0 model
@@ -218,8 +245,14 @@ on spare flops (commit f8a6026): setup at SS went to -19.8 ps, every failing
 path from the one clone whose QN drove 23.5 fF (`runs/039-clean.rst`,
 section 3). B0 is not signed off.
 
-**RTL freeze.** The RTL is frozen at commit 5cf04b0, the last change being the
-split of each lane's record write data. The outline derives from run 017's
+**RTL freeze.** The RTL was frozen at commit 5cf04b0. It changed after that
+at commit 7658400 and the merges before it, to mend five defects that the
+bench now checks: a transfer cut by a fabric reset ends with ERROR, reads
+that lag the newest slot by 4,096 words or more are stale, users follow the
+frame across a dropped tick, a finger record is checked as read at the
+finger's start, and the lane reads the next record while a finger streams
+(68 cycles a finger), so that a full batch on two banks ends within the
+batch period. The outline derives from run 017's
 routed areas (21,288.0 um2 of cells, taps and macros at 52%), as
 `doc/floorplan.rst` shows. From here an RTL change needs a reason from a
 report, a review or a failing test.
