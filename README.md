@@ -16,9 +16,9 @@ release 1.0 is not made.** The RTL changed after the last sign-off to mend
 five defects at the ports and in the batch logic (section Open lists each),
 so the A0 sign-off of runs 045, 039 and 037 (RTL of commit 5cf04b0) no
 longer describes the head. The first layout of the mended RTL, run 046
-(`runs/046-clean.rst`), reached the final A0 stages but not a sign-off
-verdict on the ECO route settings that it found wanting, and B0 has not been
-laid out on it. The mended RTL passes every bench run (12 of 12, `make
+(`runs/046-clean.rst`), has no sign-off verdict: its ECO route stage twice
+ended without a database that meets timing, and that stage has been changed
+since (section Open). B0 has not been laid out on the new A0. The mended RTL passes every bench run (12 of 12, `make
 bench`), coverage (100% of lines, 428 of 430 branches) and the mutant draw
 (30 of 30, 20 of 20), all at commit 84a508a, and the B0 bench (14 of 14 in
 the own build, at commit b1e2af0).
