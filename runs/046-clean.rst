@@ -28,7 +28,12 @@ followed, and the run is therefore not a clean run of one commit:
   touched), the trap that `signoff help closing` describes. Commit 7c688f5
   makes the round again with every net within 2 um of such pins rerouted,
   and `make signoff` was started again in the same clone, from the ECO route
-  stage.
+  stage. That stage then ended without a database that meets timing
+  (section 1), and its make recipe failed on the mended DRT-1231 lines in
+  its log. Commit 4df10f5 plans slew at 320 ps again and moves port
+  registers beyond 38 ps, commit be079cd keeps each try's log apart, and
+  `make signoff` was started a third time in the clone at 4df10f5, again
+  from the ECO route stage.
 
 1 A0 flow
 =========
@@ -44,7 +49,8 @@ clock tree             +2.9        +7.5 FF
 global route           +10.8       +0.1 FF
 detailed route         -47.6       -11.5 FF    0 router markers
 swaps                  +7.2        -11.5 FF    718 cells faster, 37 slew pins
-ECO route, round 1     -12.9       +7.5 FF     15 slew pins at 305 ps, kept out
+ECO route, round 1     -12.9       +7.5 FF     aim 305 ps, kept out
+ECO route, round 1     +6.8        +7.3 FF     aim 320 ps, port moves, kept
 =====================  ==========  ==========  ==============================
 
 The ECO route round needed three tries: each stopped on DRT-1231 at another
@@ -59,15 +65,54 @@ so the final database is the swap database, with its hold miss at FF
 from the mean, over the 43.4 ps bound. That leaf read +34.8 ps on global
 routes.
 
+With the stage at 4df10f5 the round sized 10 drivers and put in 3 repeaters
+for the 13 nets over 320 ps, and moved the four port registers to a leaf
+nearer the mean. It again needed three tries for the same two pins, and it
+was kept with these figures from the flow's own extraction:
+
+==========================  ========  ==========
+Figure                      Swaps     Round 1
+==========================  ========  ==========
+SS setup WNS (ps)           +7.2      +6.8
+SS hold WNS (ps)            +22.9     +29.0
+FF hold WNS (ps)            -11.5     +7.3
+Slew pins over 320 ps       37        0
+Port skew worst (ps)        +49.0     +35.7
+Port registers beyond       4         0
+==========================  ========  ==========
+
 2 A0 sign-off
 =============
 
-(figures of the sign-off run follow when it ends)
+    SIGNOFF FAIL waggan_rake (not signed off): 27 passed; failed: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every timing figure is met: setup +6.8 ps at SS, +142.0 ps at TT, +193.8 ps
+at FF; hold +29.2 ps SS, +17.7 ps TT, +7.3 ps FF; no slew or capacitance
+miss (worst 319.3 ps at SS); port skew 35.7 ps at SS against 43.4 ps. IR
+drop 1.89% on VDD and 1.92% on VSS at 110.4 mW (estimates, typical-only SRAM
+views). DRC, LVS, equivalence, gate simulation, bench, coverage (100% of
+lines, 428 of 430 branches), mutants (30 of 30, 20 of 20), crossings,
+constrained and exceptions passed. Scan shift (16 chains, 8,428 flops), the
+targets script (52.45% utilization, 2.1% SLVT, 114 spare groups within
+14.5 um) and the four-state run passed.
+
+`clocks` failed on clock pin slew at TT: 8 of 8,428 pins over 60 ps, worst
+`u_ingress.run_length[16]` at 69.9 ps. A query of the final database with
+sign-off's TT parasitics shows four of them on `clknet_leaf_272`, a
+BUFx12 leaf of 18 pins over 27.9 x 3.2 um: `run_length[2]`, `[3]`, `[16]`
+and `[17]` read 69.4 to 69.9 ps, the other 13 loads 24 to 36 ps. These
+registers are not reached across a macro, so the ECO route stage, which
+moves only such pins, left them. Whether the round touched that leaf, and
+whether the pins were over before it, was not checked. The next step is to
+let the stage move any register clock pin over the bound to a leaf nearer
+it, or size the leaf's driver, judged on the extracted wires.
 
 3 B0
 ====
 
-(figures follow)
+The B0 stage started on this A0 beside its sign-off run and was still in
+its route stage when this record was written, so it has no figures here.
 
 4 Scan enable in shift
 ======================

@@ -63,6 +63,7 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 044    B0 patch, trials    B0 sign-off      -9.6      -9.6      +6.9 FF    --        0          60,625    8,747
 045    5cf04b0, 1b2dc6e    sign-off         +1.2      0         +7.1 FF    --        0          60,625    8,747
 045    B0 patch, 1b2dc6e   B0 sign-off      +0.9      0         +5.8 FF    --        0          60,625    8,747
+046    7658400, 4df10f5    sign-off         +6.8      0         +7.3 FF    --        0          60,919    8,969
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -92,6 +93,11 @@ its row is trial G, the one signed off as a whole (B0 final stage of trial
 H: -1.1 ps). Run 045 is `make signoff` from an empty build folder at commit
 1b2dc6e (`runs/045-clean.rst`): A0 repeated run 039 and passed; B0 met
 setup in every corner and failed only slew (14 pins, worst 332.0 ps).
+Run 046 is the first layout of the mended RTL (`runs/046-clean.rst`),
+started from an empty build folder at commit 84a508a and carried to commit
+4df10f5 at the ECO route stage; its figures are the sign-off command's, and
+A0 failed only clock pin slew at TT (8 pins, worst 69.9 ps). Its
+`runs/signoff.csv` figures are committed.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

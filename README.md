@@ -9,16 +9,15 @@ combined soft symbols leave on a 64-bit AXI4-Stream. A 512-bit decoder bus
 passes through the block in two register stages, and configuration is reached
 over AHB-Lite.
 
-![Routed layout, run 037 (A0 final database, commit 5474a15), which run 039 (commit f8a6026) rebuilt unchanged](runs/waggan_rake_route.png)
+![Routed layout, run 046 (A0 final database of the mended RTL, flow at commit 4df10f5)](runs/waggan_rake_route.png)
 
 **Status: the design at the head is not signed off in either revision, and
 release 1.0 is not made.** The RTL changed after the last sign-off to mend
 five defects at the ports and in the batch logic (section Open lists each),
 so the A0 sign-off of runs 045, 039 and 037 (RTL of commit 5cf04b0) no
 longer describes the head. The first layout of the mended RTL, run 046
-(`runs/046-clean.rst`), has no sign-off verdict: its ECO route stage twice
-ended without a database that meets timing, and that stage has been changed
-since (section Open). B0 has not been laid out on the new A0. The mended RTL passes every bench run (12 of 12, `make
+(`runs/046-clean.rst`), fails A0 sign-off on clock pin slew alone, and its
+B0 stage had not ended when this README was written. The mended RTL passes every bench run (12 of 12, `make
 bench`), coverage (100% of lines, 428 of 430 branches) and the mutant draw
 (30 of 30, 20 of 20), all at commit 84a508a, and the B0 bench (14 of 14 in
 the own build, at commit b1e2af0).
@@ -32,8 +31,11 @@ folder, `runs/045-clean.rst`), were:
     SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed:
     electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-The targets table below gives run 039's figures on that RTL, except the
-throughput row, which is measured on the head's RTL.
+Run 046's A0 sign-off ended `SIGNOFF FAIL waggan_rake: 27 passed; failed:
+clocks`, on clock pin slew at TT (8 pins, worst 69.9 ps against 60 ps);
+every timing, slew, IR, DRC, LVS, function and equivalence figure passed
+(`runs/046-clean.rst`). The targets table below gives run 046's figures for
+A0 and run 039's for B0, on the RTL before the mends.
 
 ## Targets and results
 
@@ -42,28 +44,28 @@ The specification's targets against the measured results of run 039
 targets script. SRAM timing and power rest on typical-only abstract views,
 so every figure that involves an SRAM is an estimate.
 
-| Target | Specification | A0, run 039 (f8a6026) | B0, run 039 (f8a6026) |
+| Target | Specification | A0, run 046 (head RTL, flow 4df10f5) | B0, run 039 (RTL before the mends, f8a6026) |
 |---|---|---|---|
 | Throughput (head RTL, `make bench`) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | not measured on the head's B0 RTL |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +1.2 ps SS, +130.1 TT, +193.0 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
-| Hold, SS, TT and FF, both modes | >= 0 | +31.4 SS, +16.7 TT, +7.1 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
-| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +579.5 ps SS, met | +579.5 ps SS, met |
-| Port register skew | 5% of the period | 33.7 ps SS (43.4 ps), met | 34.0 ps SS, met |
-| Clock pin slew | at most 60 ps at TT | 55.7 ps, met | 55.7 ps, met |
-| Slew, capacitance | 320 ps, Liberty capacitance | no pin over, met | 21 pins over at SS (365.5 ps), 6 at TT, 7 at FF, **missed** |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +6.8 ps SS, +142.0 TT, +193.8 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
+| Hold, SS, TT and FF, both modes | >= 0 | +29.2 SS, +17.7 TT, +7.3 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
+| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +597.9 ps SS, met (`scan_en` held at 1, see Open) | +579.5 ps SS, met |
+| Port register skew | 5% of the period | 35.7 ps SS (43.4 ps), met | 34.0 ps SS, met |
+| Clock pin slew | at most 60 ps at TT | 69.9 ps, 8 pins over, **missed** | 55.7 ps, met |
+| Slew, capacitance | 320 ps, Liberty capacitance | no pin over (319.3 ps), met | 21 pins over at SS (365.5 ps), 6 at TT, 7 at FF, **missed** |
 | Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met |
-| Utilization | 52 +- 3% | 51.90%, met | 51.90%, met |
+| Utilization | 52 +- 3% | 52.45%, met | 51.90%, met |
 | Signal routing | M1 to M7 | no router marker, met | no marker, met (636 nets rerouted) |
-| SLVT share | at most 32% of cells | 1.3%, met | as A0 |
-| Static IR drop | at most 3% | 1.92% at 109.0 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
-| DRC, LVS | the kit's deck | no violation in 87 of 435 windows; no open or short, met | met |
-| Spare groups | >= 2% of cell area, every cell within 25 um | 114 groups, 2.47%, 14.5 um, met | as A0 |
-| Scan | 16 chains, every flop in one | 7,901 flops shifted, met | 7,901 flops shifted, met |
-| Coverage | 90% lines and branches | 99.8%, 99.4%, met | 100%, 99.7%, met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20, met | 30 of 30, 19 of 20, met |
+| SLVT share | at most 32% of cells | 2.1%, met | as A0 |
+| Static IR drop | at most 3% | 1.92% at 110.4 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
+| DRC, LVS | the kit's deck | deck passed (258 rules); no open or short, met | met |
+| Spare groups | >= 2% of cell area, every cell within 25 um | 114 groups, 2.41%, 14.5 um, met | as A0 |
+| Scan | 16 chains, every flop in one | 8,428 flops shifted, met | 7,901 flops shifted, met |
+| Coverage | 90% lines and branches | 100%, 99.5%, met | 100%, 99.7%, met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20, met | 30 of 30, 19 of 20, met |
 | Function after layout, equivalence | gate simulation, equivalence | pass | pass (against A0 RTL plus patch) |
 | Metal-only | no cell added, removed, moved or resized; base layers equal | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
-| Cell count | about 48,000 placed | 60,625 placed (50,642 synthesized) | 60,625 |
+| Cell count | about 48,000 placed | 60,919 placed (52,743 synthesized) | 60,625 |
 
 ## Open
 
@@ -71,16 +73,18 @@ Each a miss of the specification's targets, of a requirement or of the
 release at the head:
 
 - Sign-off of the mended RTL, A0 and B0, in one clean `make signoff`. Run
-  046 started clean at commit 84a508a and was carried to later commits at
-  the ECO route stage (`runs/046-clean.rst`): that stage first stopped on a
+  046 started clean at commit 84a508a and was carried to commit 4df10f5 at
+  the ECO route stage (`runs/046-clean.rst`). That stage first stopped on a
   pin without an access point (DRT-1231), which it now mends by routing the
-  nets around such pins again, and its round at a 305 ps slew aim lost 20 ps
-  of setup and was thrown away, which left the swap database with a hold
-  miss of -11.5 ps at FF, 37 slew pins over 320 ps and four port registers
-  at +49.0 ps from the mean (bound 43.4 ps). The stage now plans at 320 ps
-  again and moves port registers beyond 38 ps to a leaf nearer the mean.
-  B0 has not been laid out on the new A0, and `eco/b0_rtl.patch` was moved
-  to the new RTL with its content unchanged.
+  nets around such pins again; its round at a 305 ps slew aim lost 20 ps of
+  setup, so it plans at 320 ps again; and it now moves port registers
+  beyond 38 ps to a leaf nearer the mean (four were at +49.0 ps). A0 then
+  met every timing figure and failed clock pin slew at TT: four registers
+  of `clknet_leaf_272` (`u_ingress.run_length[2]`, `[3]`, `[16]`, `[17]`)
+  and four more read up to 69.9 ps against 60 ps. The stage moves only
+  clock pins reached across a macro, and these are not. B0 was not laid out
+  to a result on the new A0 before this README was written, and
+  `eco/b0_rtl.patch` was moved to the new RTL with its content unchanged.
 - `scan_en` in `shift`. The requirement is a 4 ns budget against the mean
   clock arrival, timed for setup and hold at every scan flop. Timed against
   both clocks, the crossed pairs must keep a bound of at most 0.868 ns
