@@ -111,8 +111,21 @@ it, or size the leaf's driver, judged on the extracted wires.
 3 B0
 ====
 
-The B0 stage started on this A0 beside its sign-off run and was still in
-its route stage when this record was written, so it has no figures here.
+    SIGNOFF FAIL waggan_rake_b0 (not signed off): 26 passed; failed: slack,
+    clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The B0 route changed 134 nets and moved 657 A0 neighbours (0 markers); the
+repair stage routed 5 A0 nets again that the route had taken to 317 to
+322 ps. Setup missed by 0.1 ps at SS on one A0 path
+(`u_scheduler.read_stage_2[8]` to `gen_lane[2].u_lane.next_accumulator[7]`),
++142.8 ps TT, +194.1 ps FF; hold +27.0 ps SS, +7.4 ps FF. Slew: 4 pins over
+320 ps at SS, worst `_70883_/B1` 350.7 ps. Clock pin slew at TT: 4 pins,
+69.8 ps, inherited from A0. Frozen (0 changes in every table), equivalence,
+LVS, DRC, bench, gate simulation, mutants, the cone check (10,642 endpoints,
+0 differ, 7 clones), `gds_xor: PASS, 0 of 18 layers below M1 differ`, scan
+shift, targets and the four-state run passed. As on run 039's A0, the A0
+nets within a few ps of the slew limit (319.3 ps worst here) are what the
+metal ECO's route takes over.
 
 4 Scan enable in shift
 ======================

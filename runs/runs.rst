@@ -64,6 +64,7 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 045    5cf04b0, 1b2dc6e    sign-off         +1.2      0         +7.1 FF    --        0          60,625    8,747
 045    B0 patch, 1b2dc6e   B0 sign-off      +0.9      0         +5.8 FF    --        0          60,625    8,747
 046    7658400, 4df10f5    sign-off         +6.8      0         +7.3 FF    --        0          60,919    8,969
+046    B0 patch, 4df10f5   B0 sign-off      -0.1      -0.1      +7.4 FF    --        0          60,919    8,969
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -96,7 +97,8 @@ setup in every corner and failed only slew (14 pins, worst 332.0 ps).
 Run 046 is the first layout of the mended RTL (`runs/046-clean.rst`),
 started from an empty build folder at commit 84a508a and carried to commit
 4df10f5 at the ECO route stage; its figures are the sign-off command's, and
-A0 failed only clock pin slew at TT (8 pins, worst 69.9 ps). Its
+A0 failed only clock pin slew at TT (8 pins, worst 69.9 ps), and B0 setup
+(-0.1 ps), slew (4 pins, 350.7 ps) and clock pin slew. Its
 `runs/signoff.csv` figures are committed.
 
 Run 013 is the detailed route of run 011's global route with the port pins

@@ -16,8 +16,10 @@ release 1.0 is not made.** The RTL changed after the last sign-off to mend
 five defects at the ports and in the batch logic (section Open lists each),
 so the A0 sign-off of runs 045, 039 and 037 (RTL of commit 5cf04b0) no
 longer describes the head. The first layout of the mended RTL, run 046
-(`runs/046-clean.rst`), fails A0 sign-off on clock pin slew alone, and its
-B0 stage had not ended when this README was written. The mended RTL passes every bench run (12 of 12, `make
+(`runs/046-clean.rst`), fails A0 sign-off on clock pin slew alone, and B0
+on it (`SIGNOFF FAIL waggan_rake_b0: 26 passed; failed: slack, clocks,
+electrical`) misses setup by 0.1 ps, slew on 4 pins (350.7 ps) and the same
+clock pin slew. The mended RTL passes every bench run (12 of 12, `make
 bench`), coverage (100% of lines, 428 of 430 branches) and the mutant draw
 (30 of 30, 20 of 20), all at commit 84a508a, and the B0 bench (14 of 14 in
 the own build, at commit b1e2af0).
@@ -82,9 +84,10 @@ release at the head:
   met every timing figure and failed clock pin slew at TT: four registers
   of `clknet_leaf_272` (`u_ingress.run_length[2]`, `[3]`, `[16]`, `[17]`)
   and four more read up to 69.9 ps against 60 ps. The stage moves only
-  clock pins reached across a macro, and these are not. B0 was not laid out
-  to a result on the new A0 before this README was written, and
-  `eco/b0_rtl.patch` was moved to the new RTL with its content unchanged.
+  clock pins reached across a macro, and these are not. B0 on this A0
+  missed setup by 0.1 ps and slew on 4 A0 pins (350.7 ps) that its route
+  moved; `eco/b0_rtl.patch` was moved to the new RTL with its content
+  unchanged.
 - `scan_en` in `shift`. The requirement is a 4 ns budget against the mean
   clock arrival, timed for setup and hold at every scan flop. Timed against
   both clocks, the crossed pairs must keep a bound of at most 0.868 ns
