@@ -15,8 +15,10 @@ set_clock_uncertainty -setup 26 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 
-# Every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held: it is an input of this mode with the 4 ns budget of
+# every port (core_clk ports below), so that its switch between shift and
+# capture is timed for setup and hold at the SE pin of every scan flop and
+# clock gate.
 
 # Resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
@@ -42,15 +44,16 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
-# The clocks are asynchronous and every crossing enters a synchronizer or a held
-# word, so each direction is bounded by one core_clk period.
-set_max_delay 868 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-
-# Bound of the fabric to core direction, for the same reason.
-set_max_delay 868 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# Hold has no meaning between asynchronous clocks.
+# In shift the tester drives both clocks from its one scan clock, so they are
+# in step at the ports and every crossing is timed as a path of 10 ns. The
+# functional crossings start and end on scan flops, and with scan_en high
+# every flop captures SI, so their D paths carry nothing in this mode.
+# Hold of the fabric to core direction has no meaning for that reason: the
+# fabric_clk registers are clocked about 220 ps before the core_clk ones
+# (mean arrivals at the registers), and a functional crossing captured one
+# shift cycle early would change no flop. scan_en, the one port that reaches
+# SE pins in both domains, is a core_clk input; its paths to the fabric_clk
+# SE pins are timed core to fabric and keep their hold check.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------
@@ -66,7 +69,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_inputs  [get_ports [concat {smp_tdata[*] smp_tvalid sym_tready thru_in_data[*] thru_in_side[*]} \
-    thru_in_valid $core_scan_in]]
+    thru_in_valid scan_en $core_scan_in]]
 set core_outputs [get_ports [concat {smp_tready sym_tdata[*] sym_tvalid sym_tlast sym_tuser[*]} \
     {thru_out_data[*] thru_out_side[*] thru_out_valid} $core_scan_out]]
 

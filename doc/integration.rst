@@ -75,10 +75,15 @@ runs on. `core_clk` must not stop outside its reset.
 
 The block has two modes, each with its own SDC. In `func`, `scan_en` is 0
 and the budgets of the following table apply. In `shift`, both clocks run at
-100 MHz and every port, `scan_en` included, has 4 ns of input and 4 ns of
-output budget. `scan_en` is timed there against both clocks, because it
-reaches the scan flops and clock gates of both, so its switch between shift
-and capture is timed for setup and hold at every scan flop.
+100 MHz, in step, as the tester drives them from one scan clock, and every
+port, `scan_en` included, has 4 ns of input and 4 ns of output budget.
+`scan_en` reaches the scan flops and clock gates of both clocks; its budget
+counts from the mean arrival of `core_clk`, and its paths to the SE pins of
+both domains are timed there for setup and hold, so that its switch between
+shift and capture has a timing figure at every scan flop. The `fabric_clk`
+registers are clocked about 220 ps before the `core_clk` ones, so a
+`scan_en` that meets its budget against `core_clk` meets the `fabric_clk`
+SE pins with that much more hold margin.
 
 ================  ===================  ===================
 Interface, func   Input delay (max)    Output delay (max)

@@ -78,8 +78,9 @@ reset leaves the core domain running, and an access that the core side has
 already started completes there.
 
 Two sign-off modes exist. In `func`, `scan_en` is held low. In `shift`,
-both clocks run at 10 ns and `scan_en` is an input with the same 4 ns budget
-as every other port. Every clock gate is an
+both clocks run at 10 ns in step, and `scan_en` is a `core_clk` input with
+the same 4 ns budget as every other port, timed to the SE pins of both
+clocks' flops and clock gates. Every clock gate is an
 `ICGx1_ASAP7_75t_R` whose SE pin is driven by `scan_en`, so every gated register
 shifts.
 

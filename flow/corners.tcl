@@ -71,6 +71,22 @@ proc load_design {odb {tree_built 1}} {
     set_dont_use [get_lib_cells $dont_use_cells]
 }
 
+# In shift, scan_en is a core_clk input with a minimum delay of 0 from the
+# mean clock arrival (constraints/waggan_rake_shift.sdc). The flow times with
+# the func SDC, which holds scan_en at 0, so while hold is repaired the port
+# is freed and given that minimum delay (no maximum, so no setup path), and
+# the paths from it to every SE pin get hold repair like the shift paths.
+# Run 046's final block, timed so, missed hold by 14.6 ps at FF from scan_en
+# to the SE pin of the core reset synchronizer.
+proc free_scan_en {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+}
+
+proc hold_scan_en {} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

@@ -129,8 +129,8 @@ reason = "asynchronous reset port, taken through a two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["u_cdc.core_up"]
-modes  = ["func"]
-reason = "core out-of-reset level, synchronized to fabric_clk as core_ready"
+modes  = ["func", "shift"]
+reason = "core out-of-reset level, synchronized to fabric_clk as core_ready; in shift scan_en is timed, not held, so the level's D path is seen there too"
 
 [[crossing]]
 scheme = "synchroniser"
