@@ -55,8 +55,10 @@ proc worst_hold {} {
 # faster, R to L and L to SL, once a pass, while the worst slack improves.
 # The margin is kept for the metal-only revision, whose route moves A0 wires
 # beside its own: on run 039's A0 (+1.2 ps) that route alone left an A0 path
-# at -1.1 ps (ECO_SETUP_MARGIN=0 closes to zero as before).
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 6.0}]
+# at -1.1 ps (ECO_SETUP_MARGIN=0 closes to zero as before). On run 046's A0
+# the stage reached +7.2 ps, the routed A0 +6.8 ps, and the B0 route left one
+# A0 path at -0.1 ps, so 12 ps are kept.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 12.0}]
 for {set pass 0} {$pass < 6} {incr pass} {
     set start [worst_setup]
     if {$start >= $setup_margin} break
@@ -102,6 +104,12 @@ proc slew_drivers {} {
     return $drivers
 }
 
+# The drivers of pins over ECO_SLEW_AIM (300 ps), not only over the 320 ps
+# limit, are swapped, so that A0 leaves room for the metal-only revision's
+# route, which moves A0 wires beside its own (run 046: an A0 net under 320 ps
+# read 350.7 ps in B0). A swap changes no wire and no pin.
+set slew_aim [expr {[info exists ::env(ECO_SLEW_AIM)] ? $::env(ECO_SLEW_AIM) : 300.0}]
+set_max_transition $slew_aim [current_design]
 for {set pass 0} {$pass < 3} {incr pass} {
     set start [sta::max_slew_violation_count]
     if {!$start} break
@@ -117,9 +125,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
         incr chosen
     }
     set end [sta::max_slew_violation_count]
-    puts "eco: slew pass $pass, $chosen drivers faster, $start to $end pins over the limit"
+    puts "eco: slew pass $pass, $chosen drivers faster, $start to $end pins over $slew_aim ps"
     if {!$chosen || $end >= $start} break
 }
+# Back to the Liberty limit of 320 ps for the figures.
+set_max_transition 320 [current_design]
 
 # Hold: data cells on the failing paths at any corner go one step slower,
 # SL to L and L to R, where their setup slack at SS keeps 40 ps.

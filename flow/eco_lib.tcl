@@ -65,15 +65,28 @@ proc eco_figures {stage} {
     }
     dict set figures "slew violations" [sta::max_slew_violation_count]
     dict set figures "cap violations" [sta::max_capacitance_violation_count]
+    dict set figures "clock pins over" [clock_pins_over]
     lassign [dict get [report_port_skew $stage ss core_clk 43.4] core_clk] mean worst over
     dict set figures "port skew worst" [format %.1f $worst]
     dict set figures "port registers beyond" $over
     return $figures
 }
 
-# Setup WNS, hold WNS and slew violations judge a round, which is discarded
-# when any of them gets worse. Slack above zero counts as zero, so a round is
-# not turned back for margin it spends where nothing fails.
+# Register clock pins over the clock pin slew bound of the ECO route stage:
+# 60 ps at SS (ECO_CLOCK_SLEW), against sign-off's 60 ps at TT.
+proc clock_pins_over {} {
+    set bound [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 60.0}]
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > $bound} { incr count }
+    }
+    return $count
+}
+
+# Setup WNS, hold WNS, slew violations and clock pins over the bound judge a
+# round, which is discarded when any of them gets worse. Slack above zero
+# counts as zero, so a round is not turned back for margin it spends where
+# nothing fails.
 proc judged_figures {figures} {
     global corners
     set setup 0.0
@@ -82,7 +95,7 @@ proc judged_figures {figures} {
         set setup [expr {min($setup, [dict get $figures "$corner setup WNS"])}]
         set hold [expr {min($hold, [dict get $figures "$corner hold WNS"])}]
     }
-    return [list $setup $hold [dict get $figures "slew violations"]]
+    return [list $setup $hold [dict get $figures "slew violations"] [dict get $figures "clock pins over"]]
 }
 
 # ------------------------------------------------------------------------------

@@ -47,11 +47,11 @@ proc judged_database {odb spef stage extract} {
 # before it had none, is turned back too: in run 025 the leaf moves of the
 # round put the port register u_ingress.chip[0] at +44.6 ps from the mean.
 proc better {after before} {
-    lassign [judged_figures $before] setup0 hold0 slew0
-    lassign [judged_figures $after] setup1 hold1 slew1
-    if {$setup1 < $setup0 || $hold1 < $hold0 || $slew1 > $slew0} { return 0 }
+    lassign [judged_figures $before] setup0 hold0 slew0 clocks0
+    lassign [judged_figures $after] setup1 hold1 slew1 clocks1
+    if {$setup1 < $setup0 || $hold1 < $hold0 || $slew1 > $slew0 || $clocks1 > $clocks0} { return 0 }
     if {[dict get $after "port registers beyond"] > [dict get $before "port registers beyond"]} { return 0 }
-    return [expr {$setup1 > $setup0 || $hold1 > $hold0 || $slew1 < $slew0}]
+    return [expr {$setup1 > $setup0 || $hold1 > $hold0 || $slew1 < $slew0 || $clocks1 < $clocks0}]
 }
 
 # Placement and master of every instance, to find what a round changed.
@@ -125,69 +125,97 @@ proc mend_hold_leftovers {misses} {
     puts "eco_route: $count delay buffers put in at hold endpoints that repair passed over"
 }
 
-# Register clock pins that reach their leaf driver only across an SRAM, and
-# whose slew at SS is over 60 ps (about 55 ps at TT), go to a leaf on their
-# own side, as the tree stages now do. In run 022 the one clock pin over
-# 60 ps at TT was such a pin (u_ingress.chip[0], 73.0 ps at TT, 80.3 ps at
-# SS), and two more stood at 64.8 ps at SS. The other 59 such pins of that
-# run are left, since each move reroutes two leaf nets. A pin goes only to a
-# leaf whose registers arrive within 10 ps of it, because a trial that let
-# two lane 0 registers move 75 ps earlier broke their scan links' hold by
-# 40 ps. Returns the leaf nets that lost or gained a pin.
-proc move_pins_off_macros {} {
-    global latency
+# Register clock pins over the clock pin slew bound go to another leaf. The
+# sign-off bound is 60 ps at TT; these pins read 8 to 11% higher at SS, where
+# this stage times them, so a pin over 60 ps at SS is moved (ECO_CLOCK_SLEW
+# sets another bound). Two kinds miss it. A pin reached only across an SRAM
+# (run 022: u_ingress.chip[0], 73.0 ps at TT, 80.3 ps at SS) goes to a leaf
+# on its own side within 40 um. A pin on its own side whose leaf was routed
+# long: in run 046 the global-route balance had put four port registers on a
+# BUFx12 leaf 22 um from its other loads, the router drew 100 um of wire for
+# a 28 x 3 um box, and the four pins read 2.2 kohm from the driver and
+# 69.9 ps at TT against 24 to 36 ps for the rest. Such a pin goes to a leaf
+# whose driver stands nearer than its own, the nearest that qualifies. A
+# candidate leaf arrives within 10 ps of the register's own arrival (a trial
+# that let two lane 0 registers move 75 ps earlier broke their scan links'
+# hold by 40 ps), or, for a port register, within the 38 ps port window of
+# the mean; its box with the pin keeps a half perimeter of 50 um or less, and
+# one L-shaped path to its driver stays off every macro. Returns the leaf
+# nets that lost or gained a pin, and the moved pins in ::clock_moved.
+proc move_slow_clock_pins {port_pins} {
+    global latency latency_mean
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set bound [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 60.0}]
+    set is_port {}
+    foreach pin $port_pins { dict set is_port $pin 1 }
     find_core_tree
     update_latency
     set leaves [leaf_nets]
-    set across {}
+    set slow {}
     foreach leaf $leaves {
         lassign $leaf net driver registers
-        lassign [iterm_point $driver] dx dy
         foreach name $registers {
-            lassign [iterm_point [$block findITerm $name]] x y
-            if {[path_clear $x $y $dx $dy]} continue
-            if {[get_property [get_pins $name] slew_max] <= 60.0} continue
-            dict set across $name [$net getName]
+            if {[get_property [get_pins $name] slew_max] <= $bound} continue
+            dict set slow $name [list $net $driver]
         }
     }
     set leaf_mean {}
+    set boxes {}
     foreach leaf $leaves {
         lassign $leaf net driver registers
         dict set leaf_mean [$net getName] [measured_arrival $registers mid]
+        dict set boxes [$net getName] [net_box $net]
     }
 
     set nets {}
-    dict for {name old} $across {
+    set ::clock_moved {}
+    dict for {name entry} $slow {
+        lassign $entry old old_driver
         set iterm [$block findITerm $name]
         lassign [iterm_point $iterm] x y
+        lassign [iterm_point $old_driver] ox oy
+        set across [expr {![path_clear $x $y $ox $oy]}]
+        set reach [expr {$across ? 40.0 * $dbu : abs($ox - $x) + abs($oy - $y)}]
         set arrival [dict get $latency $name]
+        set port [dict exists $is_port $name]
         set best ""
-        set best_error 10.0
+        set best_distance $reach
+        set best_error 0.0
         foreach leaf $leaves {
             lassign $leaf net driver registers
-            if {[$net getName] eq $old} continue
+            if {[$net getName] eq [$old getName]} continue
             lassign [iterm_point $driver] dx dy
-            if {abs($dx - $x) + abs($dy - $y) > 40.0 * $dbu} continue
-            if {[box_span_with [net_box $net] $x $y] > 50.0 * $dbu} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance >= $best_distance} continue
+            if {[box_span_with [dict get $boxes [$net getName]] $x $y] > 50.0 * $dbu} continue
             if {![path_clear $x $y $dx $dy]} continue
-            set error [expr {abs([dict get $leaf_mean [$net getName]] - $arrival)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $net
+            set mean [dict get $leaf_mean [$net getName]]
+            if {$port} {
+                set error [expr {abs($mean - $latency_mean)}]
+                if {$error > 38.0} continue
+            } else {
+                set error [expr {abs($mean - $arrival)}]
+                if {$error > 10.0} continue
             }
+            set best_distance $distance
+            set best_error $error
+            set best $net
         }
+        set slew [get_property [get_pins $name] slew_max]
         if {$best eq ""} {
-            puts "eco_route: no leaf on its own side for [string map {\\ {}} $name]"
+            puts [format "eco_route: clock pin %s at %.1f ps, no nearer leaf" [string map {\\ {}} $name] $slew]
             continue
         }
         $iterm disconnect
         $iterm connect $best
-        puts [format "eco_route: %s moved from %s to %s (%.1f ps from its arrival)" \
-            [string map {\\ {}} $name] $old [$best getName] $best_error]
-        dict set nets $old [$block findNet $old]
+        dict set boxes [$best getName] [net_box $best]
+        puts [format "eco_route: clock pin %s at %.1f ps moved from %s to %s, driver %.1f um away, %.1f ps from its %s" \
+            [string map {\\ {}} $name] $slew [$old getName] [$best getName] [expr {$best_distance / double($dbu)}] \
+            $best_error [expr {$port ? "port window mean" : "arrival"}]]
+        dict set nets [$old getName] $old
         dict set nets [$best getName] $best
+        dict set ::clock_moved $name 1
     }
     return $nets
 }
@@ -242,7 +270,8 @@ set drive_aim_ps 300.0
 # Plans and judgements count a pin as a slew miss from ECO_SLEW_LIMIT, by
 # default the Liberty limit of 320 ps. An aim of 305 ps, to leave room for
 # the metal-only revision's route, sized 46 drivers in run 046, and the
-# round lost 20 ps of setup on a lane path and was thrown away.
+# round lost 20 ps of setup on a lane path and was thrown away. Room for
+# that route is now planned only where setup can pay for it (near_limit_nets).
 proc slew_margin_limit {} {
     set limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
     set_max_transition $limit [current_design]
@@ -294,6 +323,43 @@ proc slew_miss_nets {} {
     return [dict keys $nets]
 }
 
+# The metal-only revision's route moves A0 wires beside its own and takes
+# A0 pins near the limit over it: in run 046 a BUFx3 net of 169 um that A0
+# left under 320 ps read 350.7 ps at SS in B0, with 7 um more M2 and 36 more
+# vias around the moved neighbours. Nets with a load between the drive aim
+# and the limit are sized too, to the smallest cell of the family that brings
+# them under the aim, where the driver's output and the drivers of its inputs
+# keep ECO_NEAR_SLACK (25 ps) of setup at SS, so that the larger input pin
+# cannot cost a failing path. They get no repeater.
+proc near_limit_nets {misses} {
+    global report_dir drive_aim_ps
+    set bound [expr {[info exists ::env(ECO_NEAR_SLACK)] ? $::env(ECO_NEAR_SLACK) : 25.0}]
+    set_max_transition $drive_aim_ps [current_design]
+    set nets [slew_miss_nets]
+    file rename -force $report_dir/eco_drive_slew.rpt $report_dir/eco_drive_near.rpt
+    slew_margin_limit
+    set near {}
+    foreach name $nets {
+        if {[lsearch -exact $misses $name] >= 0} continue
+        set driver_pins [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+        if {[llength $driver_pins] != 1} continue
+        set pins [list $driver_pins]
+        foreach pin [get_pins -of_objects [get_cells -of_objects $driver_pins] -filter "direction==input"] {
+            set input [get_nets -quiet -of_objects $pin]
+            if {$input eq ""} continue
+            foreach upstream [get_pins -quiet -of_objects $input -filter "direction==output"] { lappend pins $upstream }
+        }
+        set ok 1
+        foreach pin $pins {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF"} continue
+            if {[sta::time_sta_ui $slack] < $bound} { set ok 0 }
+        }
+        if {$ok} { lappend near $name }
+    }
+    return $near
+}
+
 # The choice is made in a session of its own, with the extracted wires and no
 # estimator, since a timing query after a master swap stops the estimator
 # (EST-0104). The round applies the plan before it builds its parasitics.
@@ -303,12 +369,14 @@ proc plan_slew_drivers {index plan_file} {
     set dbu [$block getDbUnitsPerMicron]
     set masters [family_masters]
     set nets [slew_miss_nets]
+    set near [near_limit_nets $nets]
     set plan [open $plan_file w]
     set handle [open $report_dir/eco_route_${index}_drivers.rpt w]
     puts $handle [format "%-12s %-28s %-24s %-40s %9s %9s" net driver before after "slew ps" "after ps"]
     set sized 0
     set repeaters 0
-    foreach name $nets {
+    foreach name [concat $nets $near] {
+        set is_near [expr {[lsearch -exact $near $name] >= 0}]
         # The timer's names and the database's differ where a name holds
         # brackets (the database escapes them), so the database net is taken
         # from the timer's object, and names pass between the two only as
@@ -361,6 +429,12 @@ proc plan_slew_drivers {index plan_file} {
         }
         # A driver that is already the largest of its family gets the
         # repeater too (run 036: an XNOR2x2 left two pins at 322 ps).
+        if {$is_near} {
+            if {$chosen eq "" && $largest ne ""} { $inst swapMaster $old }
+            puts $handle [format "%-12s %-28s %-24s %-40s %9.1f %9s" $name [$inst getName] [$old getName] \
+                "near the limit, no cell reaches the aim" $before "-"]
+            continue
+        }
         if {$info eq "" || [$inst isDoNotTouch]} {
             puts $handle [format "%-12s %-28s %-24s %s" $name [$inst getName] [$old getName] "not sized, no repeater"]
             continue
@@ -387,7 +461,7 @@ proc plan_slew_drivers {index plan_file} {
     }
     close $handle
     close $plan
-    puts "eco_route: round $index, [llength $nets] nets over the slew limit, $sized drivers to size, $repeaters repeaters"
+    puts "eco_route: round $index, [llength $nets] nets over the slew limit and [llength $near] near it with setup to spare, $sized drivers to size, $repeaters repeaters"
 }
 
 # Applies a plan to the database before the round's parasitics are built.
@@ -460,19 +534,19 @@ proc eco_round {index odb_in spef_in odb_out} {
     foreach corner $corners { read_spef -corner $corner $spef_read }
     read_budgets
 
-    # Register clock pins reached only across a macro, with their slew over
-    # 60 ps at SS, go to a leaf on their own side (ECO_CLOCK_MOVES=0 leaves
-    # them). On the tree of run 026 one such pin read 78.9 ps at TT; moving
-    # such registers at the tree stage instead (CTS_MACRO_MOVES=1) gave run
-    # 028 a global-route stage 36 ps worse in setup, so the move is made here,
-    # where only the pins that miss are moved and the round is judged on its
-    # extraction, port skew included.
+    # Register clock pins over 60 ps at SS go to a nearer leaf
+    # (move_slow_clock_pins; ECO_CLOCK_MOVES=0 leaves them). Moving registers
+    # reached across a macro at the tree stage instead (CTS_MACRO_MOVES=1)
+    # gave run 028 a global-route stage 36 ps worse in setup, so the move is
+    # made here, where only the pins that miss are moved and the round is
+    # judged on its extraction, port skew included.
     set clock_nets {}
+    set ::clock_moved {}
     find_core_tree
     update_latency
     set port_pins [port_register_pins core_clk $::latency]
     if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
-        set clock_nets [move_pins_off_macros]
+        set clock_nets [move_slow_clock_pins $port_pins]
     }
 
     # Port registers more than 38 ps from the mean arrival at SS, 5 ps inside
@@ -481,9 +555,14 @@ proc eco_round {index odb_in spef_in odb_out} {
     # on its global route, at +49.0 ps (ECO_PORT_MOVES=0 leaves them).
     if {![info exists ::env(ECO_PORT_MOVES)] || $::env(ECO_PORT_MOVES)} {
         set leaf_before {}
-        foreach pin $port_pins { dict set leaf_before $pin [[[$block findITerm $pin] getNet] getName] }
-        swap_leaves $port_pins 38.0 40.0 50.0
+        # A register that the clock pin move placed stays where it went.
+        set port_left {}
         foreach pin $port_pins {
+            if {![dict exists $::clock_moved $pin]} { lappend port_left $pin }
+        }
+        foreach pin $port_left { dict set leaf_before $pin [[[$block findITerm $pin] getNet] getName] }
+        swap_leaves $port_left 38.0 40.0 50.0
+        foreach pin $port_left {
             set net [[$block findITerm $pin] getNet]
             set old [dict get $leaf_before $pin]
             if {[$net getName] eq $old} continue
@@ -517,11 +596,11 @@ proc eco_round {index odb_in spef_in odb_out} {
             repair_timing -setup -setup_margin 0 -repair_tns 0 -max_utilization 70
         }
     }
-    unset_case_analysis [get_ports scan_en]
+    free_scan_en
     set misses [hold_misses]
     repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 5
     mend_hold_leftovers $misses
-    set_case_analysis 0 [get_ports scan_en]
+    hold_scan_en
 
     # Only cells that are new or resized move; the rest are locked around
     # legalization and given back their status after it.
@@ -652,8 +731,8 @@ proc drive_step {} {
     set from_spef $best_spef
     set from $best
     for {set index 1} {$index <= $rounds} {incr index} {
-        lassign [judged_figures $from] setup hold slew
-        if {$setup >= 0 && $hold >= 0 && $slew == 0} break
+        lassign [judged_figures $from] setup hold slew clocks
+        if {$setup >= 0 && $hold >= 0 && $slew == 0 && $clocks == 0} break
         set odb  $build_dir/5_4_eco_round_$index.odb
         set spef $build_dir/5_4_eco_round_$index.spef
         file delete $report_dir/eco_route_${index}_markers.txt
