@@ -73,11 +73,14 @@ proc load_design {odb {tree_built 1}} {
 
 # In shift, scan_en is a core_clk input with a minimum delay of 0 from the
 # mean clock arrival (constraints/waggan_rake_shift.sdc). The flow times with
-# the func SDC, which holds scan_en at 0, so while hold is repaired the port
-# is freed and given that minimum delay (no maximum, so no setup path), and
-# the paths from it to every SE pin get hold repair like the shift paths.
-# Run 046's final block, timed so, missed hold by 14.6 ps at FF from scan_en
-# to the SE pin of the core reset synchronizer.
+# the func SDC, which holds scan_en at 0, so while the ECO route stage repairs
+# hold the port is freed and given that minimum delay (no maximum, so no
+# setup path), and the paths from it to every SE pin get hold repair like the
+# shift paths. Run 046's final block, timed so, missed hold by 14.6 ps at FF
+# from scan_en to the SE pin of the core reset synchronizer. The tree and
+# global route stages free the port without the delay, as before: with it,
+# run 047's global-route hold repair put in 430 buffers where run 046's put
+# in 16, and the detailed route read -149.1 ps of setup against -47.6 ps.
 proc free_scan_en {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]

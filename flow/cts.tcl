@@ -157,9 +157,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 report_corners cts_setup
 
 # Case analysis is lifted so that the shift paths get hold repair too.
-free_scan_en
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
-hold_scan_en
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose

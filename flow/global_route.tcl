@@ -137,9 +137,9 @@ repair_design -slew_margin 20 -cap_margin 20 {*}[wire_bound $max_wire_um]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 
 # Case analysis is lifted so that the shift paths keep their hold repair.
-free_scan_en
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
-hold_scan_en
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
