@@ -65,6 +65,9 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 045    B0 patch, 1b2dc6e   B0 sign-off      +0.9      0         +5.8 FF    --        0          60,625    8,747
 046    7658400, 4df10f5    sign-off         +6.8      0         +7.3 FF    --        0          60,919    8,969
 046    B0 patch, 4df10f5   B0 sign-off      -0.1      -0.1      +7.4 FF    --        0          60,919    8,969
+047    7658400, trial      timing groups    +14.5     0         +7.6 FF    --        0          60,925    8,971
+047    7658400, 180adb8    swaps (stopped)  -47.2     -124.2    -11.2 FF   --        0          60,728    8,952
+048    7658400, a4d6cae    sign-off         +14.5     0         +7.6 FF    --        0          60,925    8,971
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -100,6 +103,15 @@ started from an empty build folder at commit 84a508a and carried to commit
 A0 failed only clock pin slew at TT (8 pins, worst 69.9 ps), and B0 setup
 (-0.1 ps), slew (4 pins, 350.7 ps) and clock pin slew. Its
 `runs/signoff.csv` figures are committed.
+Run 047 (`runs/047-eco-margins.rst`) has two rows: a trial of the swap and
+ECO route stages of commit 180adb8 on a copy of run 046's routed database,
+whose final database passed sign-off's slack, clocks and electrical groups
+(`--only`, so no sign-off), and the clean `make signoff` of that commit,
+stopped in the ECO route stage after its detailed route read -149.1 ps of
+setup and the swaps -47.2 ps.
+Run 048 is `make signoff` from an empty build folder at commit a4d6cae
+(`runs/048-clean.rst`): A0 of the mended RTL passed sign-off, with
+`scan_en` timed in shift; its `runs/signoff.csv` figures are committed.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

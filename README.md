@@ -9,56 +9,53 @@ combined soft symbols leave on a 64-bit AXI4-Stream. A 512-bit decoder bus
 passes through the block in two register stages, and configuration is reached
 over AHB-Lite.
 
-![Routed layout, run 046 (A0 final database of the mended RTL, flow at commit 4df10f5)](runs/waggan_rake_route.png)
+![Routed layout, run 048 (A0 final database, clean make signoff of commit a4d6cae)](runs/waggan_rake_route.png)
 
-**Status: the design at the head is not signed off in either revision, and
-release 1.0 is not made.** The RTL changed after the last sign-off to mend
-five defects at the ports and in the batch logic (section Open lists each),
-so the A0 sign-off of runs 045, 039 and 037 (RTL of commit 5cf04b0) no
-longer describes the head. The first layout of the mended RTL, run 046
-(`runs/046-clean.rst`), fails A0 sign-off on clock pin slew alone, and B0
-on it (`SIGNOFF FAIL waggan_rake_b0: 26 passed; failed: slack, clocks,
-electrical`) misses setup by 0.1 ps, slew on 4 pins (350.7 ps) and the same
-clock pin slew. The mended RTL passes every bench run (12 of 12, `make
-bench`), coverage (100% of lines, 428 of 430 branches) and the mutant draw
-(30 of 30, 20 of 20), all at commit 84a508a, and the B0 bench (14 of 14 in
-the own build, at commit b1e2af0).
-
-The last sign-off verdicts, of run 045 on the RTL before the mends
-(`make signoff` from a fresh clone of commit 1b2dc6e with an empty build
-folder, `runs/045-clean.rst`), were:
+**Status: A0 of the head's RTL is signed off; B0 is not yet, and release
+1.0 is not made.** Run 048, `make signoff` from a fresh clone of commit
+a4d6cae with an empty build folder (`runs/048-clean.rst`), ended:
 
     SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
-    SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed:
-    electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Run 046's A0 sign-off ended `SIGNOFF FAIL waggan_rake: 27 passed; failed:
-clocks`, on clock pin slew at TT (8 pins, worst 69.9 ps against 60 ps);
-every timing, slew, IR, DRC, LVS, function and equivalence figure passed
-(`runs/046-clean.rst`). The targets table below gives run 046's figures for
-A0 and run 039's for B0, on the RTL before the mends.
+This is the RTL with the five mends at the ports and in the batch logic
+(commit 7658400) and a shift mode in which `scan_en` is timed, not held:
+its paths to every SE pin meet setup (+3.968 ns) and hold (+7.6 ps at FF
+for the whole mode, +26.4 ps at SS on `scan_en` itself). The B0 stage of
+the same `make signoff` was still running when this README was written
+(section Open). The mended RTL passes every bench run (12 of 12), coverage
+(100% of lines, 428 of 430 branches) and the mutant draw (30 of 30, 20 of
+20) in run 048's sign-off, and the B0 bench (14 of 14 in the own build, at
+commit b1e2af0).
+
+Earlier verdicts: run 046 (first layout of the mended RTL) failed A0 on
+clock pin slew at TT alone (8 pins, 69.9 ps) and B0 on 0.1 ps of setup and
+4 slew pins (`runs/046-clean.rst`); run 045 on the RTL before the mends
+passed A0 and failed B0 on slew (`runs/045-clean.rst`). The targets table
+below gives run 048's figures for A0 and run 039's for B0, on the RTL
+before the mends.
 
 ## Targets and results
 
-The specification's targets against the measured results of run 039
-(commit f8a6026) for A0 and B0, from the sign-off runs' reports and the
+The specification's targets against the measured results of run 048
+(commit a4d6cae) for A0 and of run 039 (commit f8a6026) for B0, from the
+sign-off runs' reports and the
 targets script. SRAM timing and power rest on typical-only abstract views,
 so every figure that involves an SRAM is an estimate.
 
-| Target | Specification | A0, run 046 (head RTL, flow 4df10f5) | B0, run 039 (RTL before the mends, f8a6026) |
+| Target | Specification | A0, run 048 (head RTL, a4d6cae) | B0, run 039 (RTL before the mends, f8a6026) |
 |---|---|---|---|
 | Throughput (head RTL, `make bench`) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | not measured on the head's B0 RTL |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +6.8 ps SS, +142.0 TT, +193.8 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
-| Hold, SS, TT and FF, both modes | >= 0 | +29.2 SS, +17.7 TT, +7.3 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
-| Shift-mode and fabric_clk setup | 868 ps, 2.5 ns | +597.9 ps SS, met (`scan_en` held at 1, see Open) | +579.5 ps SS, met |
-| Port register skew | 5% of the period | 35.7 ps SS (43.4 ps), met | 34.0 ps SS, met |
-| Clock pin slew | at most 60 ps at TT | 69.9 ps, 8 pins over, **missed** | 55.7 ps, met |
-| Slew, capacitance | 320 ps, Liberty capacitance | no pin over (319.3 ps), met | 21 pins over at SS (365.5 ps), 6 at TT, 7 at FF, **missed** |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +14.5 ps SS, +141.4 TT, +193.3 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
+| Hold, SS, TT and FF, both modes | >= 0 | +30.4 SS, +17.7 TT, +7.6 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
+| Shift-mode setup | 10 ns, 4 ns port budgets, `scan_en` included | +3,968 ps SS (worst path from `scan_en`), met | +579.5 ps SS with `scan_en` held at 1 |
+| Port register skew | 5% of the period | 23.6 ps SS (43.4 ps), met | 34.0 ps SS, met |
+| Clock pin slew | at most 60 ps at TT | 49.8 ps, met | 55.7 ps, met |
+| Slew, capacitance | 320 ps, Liberty capacitance | no pin over (318.2 ps), met | 21 pins over at SS (365.5 ps), 6 at TT, 7 at FF, **missed** |
 | Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met |
 | Utilization | 52 +- 3% | 52.45%, met | 51.90%, met |
 | Signal routing | M1 to M7 | no router marker, met | no marker, met (636 nets rerouted) |
-| SLVT share | at most 32% of cells | 2.1%, met | as A0 |
+| SLVT share | at most 32% of cells | 2.5%, met | 2.1% |
 | Static IR drop | at most 3% | 1.92% at 110.4 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
 | DRC, LVS | the kit's deck | deck passed (258 rules); no open or short, met | met |
 | Spare groups | >= 2% of cell area, every cell within 25 um | 114 groups, 2.41%, 14.5 um, met | as A0 |
@@ -67,58 +64,33 @@ so every figure that involves an SRAM is an estimate.
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20, met | 30 of 30, 19 of 20, met |
 | Function after layout, equivalence | gate simulation, equivalence | pass | pass (against A0 RTL plus patch) |
 | Metal-only | no cell added, removed, moved or resized; base layers equal | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
-| Cell count | about 48,000 placed | 60,919 placed (52,743 synthesized) | 60,625 |
+| Cell count | about 48,000 placed | 60,925 placed (52,743 synthesized) | 60,625 |
 
 ## Open
 
 Each a miss of the specification's targets, of a requirement or of the
 release at the head:
 
-- Sign-off of the mended RTL, A0 and B0, in one clean `make signoff`. Run
-  046 started clean at commit 84a508a and was carried to commit 4df10f5 at
-  the ECO route stage (`runs/046-clean.rst`). That stage first stopped on a
-  pin without an access point (DRT-1231), which it now mends by routing the
-  nets around such pins again; its round at a 305 ps slew aim lost 20 ps of
-  setup, so it plans at 320 ps again; and it now moves port registers
-  beyond 38 ps to a leaf nearer the mean (four were at +49.0 ps). A0 then
-  met every timing figure and failed clock pin slew at TT: four registers
-  of `clknet_leaf_272` (`u_ingress.run_length[2]`, `[3]`, `[16]`, `[17]`)
-  and four more read up to 69.9 ps against 60 ps. The stage moves only
-  clock pins reached across a macro, and these are not. B0 on this A0
-  missed setup by 0.1 ps and slew on 4 A0 pins (350.7 ps) that its route
-  moved; `eco/b0_rtl.patch` was moved to the new RTL with its content
-  unchanged.
-- `scan_en` in `shift`. The requirement is a 4 ns budget against the mean
-  clock arrival, timed for setup and hold at every scan flop. Timed against
-  both clocks, the crossed pairs must keep a bound of at most 0.868 ns
-  (false paths leave them unbounded, a 10 ns bound breaks the locked
-  limit), and with the clocks in step in shift the budget against
-  `fabric_clk` misses hold into `core_clk` SE pins by 196 ps at FF, because
-  the enable tree has no delay toward the later clock. The shift SDC still
-  holds `scan_en` at 1, so these paths are not timed
-  (`runs/046-clean.rst`, section 4).
-
-- B0 slew and setup: A0's own margin. The B0 patch now meets its cycle:
-  with the grant in a fixed structure and `first_lane` as a thermometer
-  code, the grant nets read +27 to +55 ps routed at SS, against -19.8 ps in
-  run 039 (`runs/044-b0-grant-structure.rst`). A0, however, closed with
-  pins within 1 ps of the 320 ps slew limit (67 pins within 15 ps) and
-  paths within 2 ps of zero at SS, and every detailed route on it takes
-  some of them over: the B0 route, which moves about 500 A0 neighbours,
-  left one A0 path at -1.1 ps and two pins at 321.3 ps (trial H), and the
-  repair stage that routes such nets again with double spacing met setup
-  (+0.9 ps) but moved other nets near the limit over it (10 pins, worst
-  332.0 ps). Routing them again without the rule was no better. The swap
-  stage now keeps 6 ps of setup for the metal ECO (run 046 reached +7.2 ps
-  there), while a slew aim of 305 ps in the ECO route stage cost setup in
-  run 046 and was taken back. A B0 route that holds every A0 wire, the
-  scratch-session method of `signoff help closing`, which runs 021 and 026
-  could not route with the older, scattered patch, is the other way left.
+- B0 sign-off of the mended RTL. Run 048's B0 stage was still running when
+  this README was written: its route changed 129 nets and moved 546 A0
+  neighbours (0 markers), and left one A0 pin over the slew limit
+  (`place8648/A`, 321.8 ps, 318.2 ps in A0), which the repair stage routes
+  again. A0 now leaves the B0 route more room: the swap stage keeps 12 ps of
+  setup (A0 signed off at +14.5 ps; in run 046 the B0 route took one A0
+  path from +6.8 to -0.1 ps) and the ECO route stage sizes nets between
+  300 and 320 ps where setup allows. A resized driver sends its net back to
+  the router, whose new wire read up to 35 ps over the plan (run 047: a
+  BUFx3 net planned at 294.9 ps came back at 349.3 ps and took a repeater
+  in the second round), so a few A0 nets still end within 2 ps of the
+  limit (`runs/047-eco-margins.rst`). The B0 patch itself meets its cycle
+  (grant nets +27 to +55 ps routed at SS, `runs/044-b0-grant-structure.rst`).
+  A B0 route that holds every A0 wire, the scratch-session method of
+  `signoff help closing`, which runs 021 and 026 could not route with the
+  older, scattered patch, is the other way left.
 - Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
 - The repair stage (`eco/b0_repair_eco.tcl`) adds about 50 minutes to the B0
-  stage and, on run 039's A0, trades a 1.1 ps setup miss for a 12 ps slew
-  miss. It stays in the build so that run 045 describes the head; it is the
-  first candidate to drop once A0 leaves margin.
+  stage and, on run 039's A0, traded a 1.1 ps setup miss for a 12 ps slew
+  miss; in run 046 the B0 design still missed slew on 4 pins after it.
 - Earlier B0 findings still hold: `make b0-judge` reads the patch 30 to 60
   ps above the routed figures (`runs/043-b0-judge.rst`, run 044), and
   routing the patch itself at twice the minimum spacing did not converge
@@ -145,22 +117,25 @@ run PASS, B0 setup -79.1 ps; run 032 (bdd30db), A0 SIGNOFF PASS.
 Closed: the specification, interface and review table; the RTL at full size
 (LANES = 3, chosen in `runs/lanes.rst`); the reference model and its
 scenario data; the testbench with twelve runs, all passing on the head's RTL
-(on the netlists of the RTL before the mends in run 045, not yet on the
-head's); the constraints for `func` and `shift`; the flow from synthesis
+and on its netlists (gate simulation of run 048); the constraints for
+`func` and `shift`, `scan_en` timed in `shift`; the flow from synthesis
 to GDS with scan, spares, grid, a clock tree with tapped gates and SRAMs that
 is balanced again on global routes, routing with no router marker, an ECO
 stage of threshold voltage swaps that changes no wire, an ECO route stage
-that sizes the drivers of slew misses on the extracted wires, moves a
-register clock pin reached only across a macro, buffers for hold, puts delay
-buffers at the endpoints that the resizer passes over and reroutes only the
-touched nets with resistance-aware global routing, and the hand-off views
+that sizes the drivers of slew misses (and of nets near the limit where
+setup allows) on the extracted wires, moves any register clock pin over the
+clock pin slew bound to a nearer leaf, buffers for hold (`scan_en` paths
+included), puts delay buffers at the endpoints that the resizer passes over
+and reroutes only the touched nets with resistance-aware global routing,
+and the hand-off views
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, each written in a session of
 its own, netlist, SDC for `func` and `shift`); the own checks for the
 floorplan and well taps, the scan chains, the four-state simulation, the
-specification targets and the base-layer XOR of the two revisions. Before
-the mends, A0 passed sign-off in one `make signoff` from an empty build
-folder at commit f8a6026 (run 039), as it did at commits 1b2dc6e (run 045),
-5474a15 (run 037) and bdd30db (run 032).
+specification targets and the base-layer XOR of the two revisions. A0 of
+the head's RTL passed sign-off in one `make signoff` from an empty build
+folder at commit a4d6cae (run 048). Before the mends, A0 passed so at
+commits f8a6026 (run 039), 1b2dc6e (run 045), 5474a15 (run 037) and
+bdd30db (run 032).
 
 Closed in run 029, after recorded attempts that missed them (four for slew,
 three for the clock pin):
@@ -180,7 +155,11 @@ three for the clock pin):
   across bank 1 is moved by the ECO route stage to a leaf on its own side,
   0.2 ps from its arrival; the worst clock pin reads 45.7 ps at TT. Moving
   such registers at the tree stage instead (run 028) reached global route
-  36 ps worse in setup, so that is opt-in.
+  36 ps worse in setup, so that is opt-in. Since run 048 the stage moves
+  any register clock pin over 60 ps at SS to the nearest leaf whose driver
+  stands nearer than its own: run 046 missed the bound on four port
+  registers that the global-route balance had put on a leaf routed 100 um
+  long (69.9 ps at TT); run 048 reads 49.8 ps worst.
 
 Also open and not in the sign-off command's reach: the tree misses its aims
 of 50 ps register spread and 250 ps insertion (67.6 ps and 397.5 ps at the
@@ -194,13 +173,14 @@ three lanes from one register (a copy per lane is an RTL change after
 freeze). The clock tree image (`runs/waggan_rake_clock.png`) shows many leaf
 nets that fan out across the SRAMs.
 
-`.ci/run` from a clean clone of commit 7c688f5 with an empty HOME passed 9 of
-9 steps on this machine with three threads in 704 s (11.7 minutes, beside
-run 046 on eleven threads), within the 20 minutes that CI aims at; CI runs
-no B0 step, and the commits after 7c688f5 change the ECO route stage, which
-CI does not reach, records, documents and this README. At 1b2dc6e it passed
-in 543 s. The same CI at 84a508a failed its early sign-off run on the
-`scan_en` timing that commit 31d7c09 took back.
+`.ci/run` from a clean clone of commit 796f8f6 with an empty HOME passed 9 of
+9 steps on this machine with three threads in 960 s (16 minutes, beside
+run 048 on eleven threads), within the 20 minutes that CI aims at; its
+early sign-off run reads the shift SDC that times `scan_en`. CI runs no B0
+step; the commits after 796f8f6 change records, documents and this README
+only. At 7c688f5 it passed in 704 s. The same CI at 84a508a failed its
+early sign-off run on an earlier form of the `scan_en` timing, with crossed
+pairs as false paths (`runs/046-clean.rst`, section 4).
 
 **B0 revision.** The round-robin bank grant and the sticky WINDOW_OVERRUN
 bit are patches in `eco/`, applied by `make b0-rtl` to a copy; the B0 model
