@@ -329,9 +329,12 @@ proc nearest_copy {name point} {
 # margin at its driver in A0's own timing (SS, A0's extracted wires): a
 # register's own output with 150 ps, a copy or logic net with 45 ps and a
 # slew under 200 ps on all its pins (the smp_tready copy that run 037 tapped
-# had 29.9 fF and went over the slew limit).
+# had 29.9 fF and went over the slew limit). In run 048 the copy of
+# smp_tready's QN that the patch tapped with 47.5 ps of A0 slack
+# (`net9675`, a BUFx3 with 12 loads and 42.6 fF) read -2.2 ps in B0, so a
+# copy or logic net now needs 100 ps.
 set flop_tap_slack 150.0
-set tap_slack      [expr {[info exists ::env(B0_TAP_SLACK)] ? $::env(B0_TAP_SLACK) : 45.0}]
+set tap_slack      [expr {[info exists ::env(B0_TAP_SLACK)] ? $::env(B0_TAP_SLACK) : 100.0}]
 set tap_slew       200.0
 
 proc sta_net {net} {
