@@ -65,9 +65,31 @@ area, 685,800 um of wire.
 3 B0
 ====
 
+    SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed: slack;
+    not applicable: antenna, rebuilt, levels, faults, record
+
 The B0 stage ran beside the A0 sign-off run. Its route changed 129 nets
 and moved 546 A0 neighbours (0 markers after 992 s of detailed routing);
 one A0 pin read over the slew limit after it (`place8648/A`, 321.8 ps;
-318.2 ps in A0), and the repair stage routes that net (`net8649`) again
-with double spacing. This section is completed when the B0 sign-off run
-ends.
+318.2 ps in A0), and the repair stage routed that net (`net8649`) again
+with double spacing (979 s).
+
+Setup missed by 2.2 ps at SS on 4 endpoints (TNS -4.7 ps), all from the
+`smp_tready` register through `place9675`, a BUFx3 copy of its QN that
+drives 12 loads and 42.6 fF at 196 ps of slew, into the scheduler's
+`held_users` registers (worst `held_users[28]`). The patch reads
+`smp_tready` for the sticky WINDOW_OVERRUN bit and tapped that copy
+(`net9675`), which the B0 stage's own A0 timing gave 47.5 ps of slack,
+above its 45 ps floor. Setup +141.0 ps at TT, +192.9 ps at FF; hold
++29.3 ps SS, +7.1 ps FF; shift setup +3.967 ns and hold +28.2 ps at SS
+from `scan_en`. Slew: no pin over (worst 304.8 ps at SS); clock pin slew
+49.8 ps at TT; port skew 24.5 ps at SS. Frozen (0 changes in every table),
+equivalence against the patched RTL, LVS, DRC, bench (12 runs), gate
+simulation, coverage, mutants (30 of 30, 20 of 20), the cone check (10,642
+endpoints, 0 differ, 4 clones), `gds_xor: PASS, 0 of 18 layers below M1
+differ`, scan shift, targets and the four-state run passed. Against run
+046 (slack, clocks, electrical) only setup is left.
+
+Commit 492e472 raises the B0 stage's tap floor for copies and logic nets
+from 45 to 100 ps, which excludes the three copies of `smp_tready` with
+47.5 ps.

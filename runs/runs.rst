@@ -68,6 +68,7 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 047    7658400, trial      timing groups    +14.5     0         +7.6 FF    --        0          60,925    8,971
 047    7658400, 180adb8    swaps (stopped)  -47.2     -124.2    -11.2 FF   --        0          60,728    8,952
 048    7658400, a4d6cae    sign-off         +14.5     0         +7.6 FF    --        0          60,925    8,971
+048    B0 patch, a4d6cae   B0 sign-off      -2.2      -4.7      +7.1 FF    --        0          60,925    8,971
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -111,7 +112,9 @@ stopped in the ECO route stage after its detailed route read -149.1 ps of
 setup and the swaps -47.2 ps.
 Run 048 is `make signoff` from an empty build folder at commit a4d6cae
 (`runs/048-clean.rst`): A0 of the mended RTL passed sign-off, with
-`scan_en` timed in shift; its `runs/signoff.csv` figures are committed.
+`scan_en` timed in shift, and B0 failed setup alone, by 2.2 ps on four
+paths through the copy of `smp_tready` that its patch tapped; its
+`runs/signoff.csv` figures are committed.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

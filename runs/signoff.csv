@@ -14,16 +14,16 @@ waggan_rake,synth_cells,52743
 waggan_rake,timed_endpoints,46160
 waggan_rake,wire_length_um,685800
 waggan_rake_b0,bench_batch_cycles,53155
-waggan_rake_b0,cell_area_um2,8969.27
+waggan_rake_b0,cell_area_um2,8971.28
 waggan_rake_b0,core_area_um2,40939.8
 waggan_rake_b0,die_area_um2,41871.5
-waggan_rake_b0,excepted_endpoints,336
-waggan_rake_b0,exceptions,15
-waggan_rake_b0,hold_slack_ns,0.007437
+waggan_rake_b0,excepted_endpoints,217
+waggan_rake_b0,exceptions,11
+waggan_rake_b0,hold_slack_ns,0.007056
 waggan_rake_b0,max_delays_ns,0.868
 waggan_rake_b0,period_ns,0.868
-waggan_rake_b0,power_mw,110.581
-waggan_rake_b0,setup_slack_ns,-0.000121
+waggan_rake_b0,power_mw,110.566
+waggan_rake_b0,setup_slack_ns,-0.002218
 waggan_rake_b0,synth_cells,52462
-waggan_rake_b0,timed_endpoints,37734
-waggan_rake_b0,wire_length_um,688084
+waggan_rake_b0,timed_endpoints,46174
+waggan_rake_b0,wire_length_um,687582

@@ -21,9 +21,15 @@ a4d6cae with an empty build folder (`runs/048-clean.rst`), ended:
 This is the RTL with the five mends at the ports and in the batch logic
 (commit 7658400) and a shift mode in which `scan_en` is timed, not held:
 its paths to every SE pin meet setup (+3.968 ns) and hold (+7.6 ps at FF
-for the whole mode, +26.4 ps at SS on `scan_en` itself). The B0 stage of
-the same `make signoff` was still running when this README was written
-(section Open). The mended RTL passes every bench run (12 of 12), coverage
+for the whole mode, +26.4 ps at SS on `scan_en` itself). B0 on it ended:
+
+    SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed: slack;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+B0 misses setup by 2.2 ps at SS on four A0 paths through the copy of
+`smp_tready` that its patch taps (section Open); every other check of B0
+passed, the frozen check, equivalence, the cone check and the XOR of every
+layer below M1 among them. The mended RTL passes every bench run (12 of 12), coverage
 (100% of lines, 428 of 430 branches) and the mutant draw (30 of 30, 20 of
 20) in run 048's sign-off, and the B0 bench (14 of 14 in the own build, at
 commit b1e2af0).
@@ -38,55 +44,52 @@ before the mends.
 ## Targets and results
 
 The specification's targets against the measured results of run 048
-(commit a4d6cae) for A0 and of run 039 (commit f8a6026) for B0, from the
-sign-off runs' reports and the
+(commit a4d6cae) for A0 and B0, from the sign-off runs' reports and the
 targets script. SRAM timing and power rest on typical-only abstract views,
 so every figure that involves an SRAM is an estimate.
 
-| Target | Specification | A0, run 048 (head RTL, a4d6cae) | B0, run 039 (RTL before the mends, f8a6026) |
+| Target | Specification | A0, run 048 (a4d6cae) | B0, run 048 (a4d6cae) |
 |---|---|---|---|
-| Throughput (head RTL, `make bench`) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | not measured on the head's B0 RTL |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +14.5 ps SS, +141.4 TT, +193.3 FF, met | -19.8 ps SS (14 endpoints), +129.8 TT, +192.4 FF, **missed** |
-| Hold, SS, TT and FF, both modes | >= 0 | +30.4 SS, +17.7 TT, +7.6 ps FF, met | +31.2 SS, +16.7 TT, +6.8 ps FF, met |
-| Shift-mode setup | 10 ns, 4 ns port budgets, `scan_en` included | +3,968 ps SS (worst path from `scan_en`), met | +579.5 ps SS with `scan_en` held at 1 |
-| Port register skew | 5% of the period | 23.6 ps SS (43.4 ps), met | 34.0 ps SS, met |
-| Clock pin slew | at most 60 ps at TT | 49.8 ps, met | 55.7 ps, met |
-| Slew, capacitance | 320 ps, Liberty capacitance | no pin over (318.2 ps), met | 21 pins over at SS (365.5 ps), 6 at TT, 7 at FF, **missed** |
+| Throughput (`make bench`, B0 bench) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | 53,155 to 76,235 cycles over the bench runs (sign-off figures of the B0 bench), met |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +14.5 ps SS, +141.4 TT, +193.3 FF, met | -2.2 ps SS (4 endpoints), +141.0 TT, +192.9 FF, **missed** |
+| Hold, SS, TT and FF, both modes | >= 0 | +30.4 SS, +17.7 TT, +7.6 ps FF, met | +29.3 SS, +17.7 TT, +7.1 ps FF, met |
+| Shift-mode setup | 10 ns, 4 ns port budgets, `scan_en` included | +3,968 ps SS (worst path from `scan_en`), met | +3,967 ps SS (worst path from `scan_en`), met |
+| Port register skew | 5% of the period | 23.6 ps SS (43.4 ps), met | 24.5 ps SS, met |
+| Clock pin slew | at most 60 ps at TT | 49.8 ps, met | 49.8 ps, met |
+| Slew, capacitance | 320 ps, Liberty capacitance | no pin over (318.2 ps), met | no pin over (304.8 ps), met |
 | Outline | 2:1 core, die at most 41,900 um2 | 286.09 x 143.10 um core, 41,871.5 um2, met | same, met |
-| Utilization | 52 +- 3% | 52.45%, met | 51.90%, met |
-| Signal routing | M1 to M7 | no router marker, met | no marker, met (636 nets rerouted) |
-| SLVT share | at most 32% of cells | 2.5%, met | 2.1% |
-| Static IR drop | at most 3% | 1.92% at 110.4 mW (estimate), met | 1.92% at 109.1 mW (estimate), met |
+| Utilization | 52 +- 3% | 52.45%, met | 52.45%, met |
+| Signal routing | M1 to M7 | no router marker, met | no marker, met (731 nets rerouted) |
+| SLVT share | at most 32% of cells | 2.5%, met | as A0 |
+| Static IR drop | at most 3% | 1.92% at 110.4 mW (estimate), met | 1.92% at 110.6 mW (estimate), met |
 | DRC, LVS | the kit's deck | deck passed (258 rules); no open or short, met | met |
 | Spare groups | >= 2% of cell area, every cell within 25 um | 114 groups, 2.41%, 14.5 um, met | as A0 |
-| Scan | 16 chains, every flop in one | 8,428 flops shifted, met | 7,901 flops shifted, met |
-| Coverage | 90% lines and branches | 100%, 99.5%, met | 100%, 99.7%, met |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20, met | 30 of 30, 19 of 20, met |
+| Scan | 16 chains, every flop in one | 8,428 flops shifted, met | 8,428 flops shifted, met |
+| Coverage | 90% lines and branches | 100%, 99.5%, met | 100%, 99.5%, met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20, met | 30 of 30, 20 of 20, met |
 | Function after layout, equivalence | gate simulation, equivalence | pass | pass (against A0 RTL plus patch) |
 | Metal-only | no cell added, removed, moved or resized; base layers equal | -- | frozen check 0 changes; XOR 0 of 18 layers, met |
-| Cell count | about 48,000 placed | 60,925 placed (52,743 synthesized) | 60,625 |
+| Cell count | about 48,000 placed | 60,925 placed (52,743 synthesized) | 60,925 |
 
 ## Open
 
 Each a miss of the specification's targets, of a requirement or of the
 release at the head:
 
-- B0 sign-off of the mended RTL. Run 048's B0 stage was still running when
-  this README was written: its route changed 129 nets and moved 546 A0
-  neighbours (0 markers), and left one A0 pin over the slew limit
-  (`place8648/A`, 321.8 ps, 318.2 ps in A0), which the repair stage routes
-  again. A0 now leaves the B0 route more room: the swap stage keeps 12 ps of
-  setup (A0 signed off at +14.5 ps; in run 046 the B0 route took one A0
-  path from +6.8 to -0.1 ps) and the ECO route stage sizes nets between
-  300 and 320 ps where setup allows. A resized driver sends its net back to
-  the router, whose new wire read up to 35 ps over the plan (run 047: a
-  BUFx3 net planned at 294.9 ps came back at 349.3 ps and took a repeater
-  in the second round), so a few A0 nets still end within 2 ps of the
-  limit (`runs/047-eco-margins.rst`). The B0 patch itself meets its cycle
-  (grant nets +27 to +55 ps routed at SS, `runs/044-b0-grant-structure.rst`).
-  A B0 route that holds every A0 wire, the scratch-session method of
-  `signoff help closing`, which runs 021 and 026 could not route with the
-  older, scattered patch, is the other way left.
+- B0 sign-off of the mended RTL. In run 048 B0 missed setup by 2.2 ps at
+  SS (4 endpoints, TNS -4.7 ps), all from the `smp_tready` register
+  through `place9675`, a BUFx3 copy of its QN with 12 loads and 42.6 fF,
+  into the scheduler's `held_users` registers. The patch reads `smp_tready`
+  for the sticky WINDOW_OVERRUN bit and tapped that copy, which the B0
+  stage's A0 timing gave 47.5 ps of slack, above its floor of 45 ps.
+  Commit 492e472 raises the floor for copies and logic nets to 100 ps; its
+  B0 stage has not yet been signed off (at the time of writing it was
+  being run on run 048's A0). Slew and clock pin slew, which B0 missed in
+  run 046, pass: A0 now keeps 12 ps of setup and sizes nets between 300 and
+  320 ps where setup allows, and the B0 route left one A0 pin at 321.8 ps,
+  which the repair stage mended. A resized driver sends its net back to the
+  router, whose new wire read up to 35 ps over the plan (run 047), so a few
+  A0 nets still end within 2 ps of the limit (`runs/047-eco-margins.rst`).
 - Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
 - The repair stage (`eco/b0_repair_eco.tcl`) adds about 50 minutes to the B0
   stage and, on run 039's A0, traded a 1.1 ps setup miss for a 12 ps slew
