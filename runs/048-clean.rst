@@ -92,4 +92,5 @@ differ`, scan shift, targets and the four-state run passed. Against run
 
 Commit 492e472 raises the B0 stage's tap floor for copies and logic nets
 from 45 to 100 ps, which excludes the three copies of `smp_tready` with
-47.5 ps.
+47.5 ps; its B0 stage on this A0 passed sign-off (run 049,
+`runs/049-b0-tap-floor.rst`).

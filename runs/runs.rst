@@ -69,6 +69,7 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 047    7658400, 180adb8    swaps (stopped)  -47.2     -124.2    -11.2 FF   --        0          60,728    8,952
 048    7658400, a4d6cae    sign-off         +14.5     0         +7.6 FF    --        0          60,925    8,971
 048    B0 patch, a4d6cae   B0 sign-off      -2.2      -4.7      +7.1 FF    --        0          60,925    8,971
+049    B0 patch, 492e472   B0 sign-off      +5.7      0         +7.9 FF    --        0          60,925    8,971
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -113,8 +114,11 @@ setup and the swaps -47.2 ps.
 Run 048 is `make signoff` from an empty build folder at commit a4d6cae
 (`runs/048-clean.rst`): A0 of the mended RTL passed sign-off, with
 `scan_en` timed in shift, and B0 failed setup alone, by 2.2 ps on four
-paths through the copy of `smp_tready` that its patch tapped; its
-`runs/signoff.csv` figures are committed.
+paths through the copy of `smp_tready` that its patch tapped.
+Run 049 (`runs/049-b0-tap-floor.rst`) is the B0 stage of commit 492e472
+(tap floor 100 ps) on a copy of run 048's build folder, not a clean run:
+B0 passed sign-off; its `runs/signoff.csv` figures (B0 rows) are committed,
+the A0 rows are run 048's.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

@@ -11,8 +11,9 @@ over AHB-Lite.
 
 ![Routed layout, run 048 (A0 final database, clean make signoff of commit a4d6cae)](runs/waggan_rake_route.png)
 
-**Status: A0 of the head's RTL is signed off; B0 is not yet, and release
-1.0 is not made.** Run 048, `make signoff` from a fresh clone of commit
+**Status: A0 and B0 of the head's RTL have each passed sign-off, but not
+yet in one clean `make signoff` of one commit, and release 1.0 is not
+made.** Run 048, `make signoff` from a fresh clone of commit
 a4d6cae with an empty build folder (`runs/048-clean.rst`), ended:
 
     SIGNOFF PASS waggan_rake: 28 passed; not applicable: frozen, antenna,
@@ -26,10 +27,19 @@ for the whole mode, +26.4 ps at SS on `scan_en` itself). B0 on it ended:
     SIGNOFF FAIL waggan_rake_b0 (not signed off): 28 passed; failed: slack;
     not applicable: antenna, rebuilt, levels, faults, record
 
-B0 misses setup by 2.2 ps at SS on four A0 paths through the copy of
-`smp_tready` that its patch taps (section Open); every other check of B0
-passed, the frozen check, equivalence, the cone check and the XOR of every
-layer below M1 among them. The mended RTL passes every bench run (12 of 12), coverage
+B0 missed setup by 2.2 ps at SS on four A0 paths through the copy of
+`smp_tready` that its patch tapped; every other check of B0 passed.
+Commit 492e472 lets the patch tap a copy or logic net only with 100 ps of
+A0 slack (was 45). Its B0 stage, run on a copy of run 048's build folder
+(run 049, `runs/049-b0-tap-floor.rst`, not a clean run), ended:
+
+    SIGNOFF PASS waggan_rake_b0: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+with setup +5.7 ps at SS, hold +7.9 ps at FF, no slew pin over (302.1 ps),
+the frozen check (0 cells added, removed, moved or resized), equivalence,
+the cone check (10,642 endpoints, 0 differ) and the XOR of every layer
+below M1 (0 of 18 differ). The mended RTL passes every bench run (12 of 12), coverage
 (100% of lines, 428 of 430 branches) and the mutant draw (30 of 30, 20 of
 20) in run 048's sign-off, and the B0 bench (14 of 14 in the own build, at
 commit b1e2af0).
@@ -44,14 +54,15 @@ before the mends.
 ## Targets and results
 
 The specification's targets against the measured results of run 048
-(commit a4d6cae) for A0 and B0, from the sign-off runs' reports and the
+(commit a4d6cae) for A0 and B0; the B0 setup row also gives run 049
+(commit 492e472, B0 stage on run 048's A0). From the sign-off runs' reports and the
 targets script. SRAM timing and power rest on typical-only abstract views,
 so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | A0, run 048 (a4d6cae) | B0, run 048 (a4d6cae) |
 |---|---|---|---|
 | Throughput (`make bench`, B0 bench) | batch of 2,048 fingers within 76,800 cycles | 53,850 cycles (`workload`), 74,717 with every finger on banks 0 and 2 (`user_start`), met | 53,155 to 76,235 cycles over the bench runs (sign-off figures of the B0 bench), met |
-| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +14.5 ps SS, +141.4 TT, +193.3 FF, met | -2.2 ps SS (4 endpoints), +141.0 TT, +192.9 FF, **missed** |
+| core_clk setup, SS, 5% OCV, 26 ps uncertainty | 868 ps, WNS >= 0 | +14.5 ps SS, +141.4 TT, +193.3 FF, met | -2.2 ps SS (4 endpoints), +141.0 TT, +192.9 FF, **missed**; run 049: +5.7 SS, +141.1 TT, +192.1 FF, met |
 | Hold, SS, TT and FF, both modes | >= 0 | +30.4 SS, +17.7 TT, +7.6 ps FF, met | +29.3 SS, +17.7 TT, +7.1 ps FF, met |
 | Shift-mode setup | 10 ns, 4 ns port budgets, `scan_en` included | +3,968 ps SS (worst path from `scan_en`), met | +3,967 ps SS (worst path from `scan_en`), met |
 | Port register skew | 5% of the period | 23.6 ps SS (43.4 ps), met | 24.5 ps SS, met |
@@ -76,21 +87,25 @@ so every figure that involves an SRAM is an estimate.
 Each a miss of the specification's targets, of a requirement or of the
 release at the head:
 
-- B0 sign-off of the mended RTL. In run 048 B0 missed setup by 2.2 ps at
-  SS (4 endpoints, TNS -4.7 ps), all from the `smp_tready` register
-  through `place9675`, a BUFx3 copy of its QN with 12 loads and 42.6 fF,
-  into the scheduler's `held_users` registers. The patch reads `smp_tready`
-  for the sticky WINDOW_OVERRUN bit and tapped that copy, which the B0
-  stage's A0 timing gave 47.5 ps of slack, above its floor of 45 ps.
-  Commit 492e472 raises the floor for copies and logic nets to 100 ps; its
-  B0 stage has not yet been signed off (at the time of writing it was
-  being run on run 048's A0). Slew and clock pin slew, which B0 missed in
-  run 046, pass: A0 now keeps 12 ps of setup and sizes nets between 300 and
-  320 ps where setup allows, and the B0 route left one A0 pin at 321.8 ps,
-  which the repair stage mended. A resized driver sends its net back to the
-  router, whose new wire read up to 35 ps over the plan (run 047), so a few
-  A0 nets still end within 2 ps of the limit (`runs/047-eco-margins.rst`).
-- Release 1.0 and `signoff run --release` on B0, which wait for B0 to pass.
+- One clean `make signoff` of one commit with both verdicts PASS. Run 048
+  (a4d6cae) passed A0 and missed B0 setup by 2.2 ps at SS: the patch read
+  `smp_tready` for the sticky WINDOW_OVERRUN bit from a BUFx3 copy with 12
+  loads and 47.5 ps of A0 slack. Commit 492e472 raises the tap floor for
+  copies and logic nets to 100 ps, and its B0 stage passed sign-off on run
+  048's A0 (run 049), but only from a copied build folder; a clean run of
+  492e472 or later (about 4.5 hours here) has not been made. The A0 flow of
+  492e472 is that of a4d6cae, so its A0 would repeat run 048.
+- A weakness of `make b0-signoff` (not a miss): it names the B0 database
+  and GDS as old so that its parts never rebuild them, so in a build folder
+  that keeps the cone check's and the XOR's reports from an earlier B0
+  database those two checks are not run again (seen in run 049, where they
+  were then run by hand). A clean build folder, as in `make signoff`, holds
+  no such report.
+- Slew room of A0: a resized driver sends its net back to the router, whose
+  new wire read up to 35 ps over the plan (run 047), so a few A0 nets still
+  end within 2 ps of the 320 ps limit (`runs/047-eco-margins.rst`); the B0
+  route took one to 324.7 ps in run 049 and the repair stage mended it.
+- Release 1.0 and `signoff run --release` on B0, which wait for a clean run with both verdicts PASS.
 - The repair stage (`eco/b0_repair_eco.tcl`) adds about 50 minutes to the B0
   stage and, on run 039's A0, traded a 1.1 ps setup miss for a 12 ps slew
   miss; in run 046 the B0 design still missed slew on 4 pins after it.
