@@ -182,8 +182,8 @@ Registers           STATUS bit 2 is WINDOW_OVERRUN, sticky, cleared by writing
                     them without loading A0's outputs; their scan capture
                     values follow those registers, which test patterns must
                     allow for
-Throughput          a batch of 2,048 fingers in 63,059 cycles (A0: 60,376),
-                    against 76,800 allowed
+Throughput          as A0, about 54,000 cycles for a full batch on four
+                    banks, against 76,800 allowed
 Liberty, SPEF, SDC  written from the B0 database; the SDC holds A0's constraints
 GDS                 equal to A0's below M1, wires and vias changed from M1 up
 ==================  ===========================================================

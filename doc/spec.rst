@@ -493,10 +493,12 @@ finger every 68 cycles, and each user adds about 60 cycles for its dispatch,
 record scan and last write-backs. At LANES = 3 a full batch of 2,048 fingers
 spread over the four banks takes about 54,000 cycles against the batch period
 of 76,800. With every delay even only banks 0 and 2 carry fingers, 66,560 reads
-each, and a full batch takes at most about 75,000 cycles. With every finger on
-one bank a batch needs 133,120 bank cycles and cannot keep up: it runs late,
-the next tick is queued, a further tick is dropped, and the reads of
-overwritten words are flagged. Every user still follows the frame across a
+each, and a full batch takes at most about 75,000 cycles. That figure holds
+when no user has more than 8 active fingers on one antenna (section 1). With
+more, a full batch with every delay even can exceed the batch period. With
+every finger on one bank a batch needs 133,120 bank cycles and cannot keep up:
+it runs late, the next tick is queued, a further tick is dropped, and the reads
+of overwritten words are flagged. Every user still follows the frame across a
 dropped tick, as section 5.8 describes. No lane or port deadlocks in that case.
 
 8 Symbol output

@@ -255,8 +255,8 @@ Run             A0 bench on the B0 RTL                       B0 bench
 `backpressure`  fails where the stalled batches read a       expects 0xF where a packet of the
                 stale word: STATUS after the lost tick       stalled batches was stale, else 0xB
                 reads 0xF, expected 0xB
-`workload`      passes; `batch_cycles` is 63,059 against     unchanged
-                60,376 on A0
+`workload`      passes; `batch_cycles` is about 54,000, as   unchanged
+                on A0
 ==============  ===========================================  =====================================
 
 The sign-off bench takes twelve runs at most. Its B0 list leaves out `phases`,

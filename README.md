@@ -44,13 +44,6 @@ below M1 (0 of 18 differ). The mended RTL passes every bench run (12 of 12), cov
 20) in run 048's sign-off, and the B0 bench (14 of 14 in the own build, at
 commit b1e2af0).
 
-Earlier verdicts: run 046 (first layout of the mended RTL) failed A0 on
-clock pin slew at TT alone (8 pins, 69.9 ps) and B0 on 0.1 ps of setup and
-4 slew pins (`runs/046-clean.rst`); run 045 on the RTL before the mends
-passed A0 and failed B0 on slew (`runs/045-clean.rst`). The targets table
-below gives run 048's figures for A0 and run 039's for B0, on the RTL
-before the mends.
-
 ## Targets and results
 
 The specification's targets against the measured results of run 048
@@ -122,13 +115,6 @@ release at the head:
   reads the slack estimated after repair, which a placement estimate beside
   the endpoint lifted from -8.7 to +9.9 ps in round 1; round 2 mended the
   endpoint (`runs/037-clean.rst`, section 2).
-
-On the RTL before the mends, everything else that sign-off judges passed on both revisions in run 039,
-and B0 passed its frozen check (no cell added, removed, moved or resized),
-equivalence against the patched RTL, the cone check, the B0 bench runs and
-the XOR of every layer below M1 (`gds_xor: PASS, 0 of 18 layers below M1
-differ`). Earlier records: run 037 (5474a15), A0 SIGNOFF PASS and release
-run PASS, B0 setup -79.1 ps; run 032 (bdd30db), A0 SIGNOFF PASS.
 
 ## Status
 
@@ -264,7 +250,7 @@ report, a review or a failing test.
 
 The locked `cells = 96000` is twice the requirements' 48,000 planned cells, so
 the size check bounds synthesis at 144,000 cells rather than 72,000. Nothing
-fails on it (50,642 synthesized), so it is noted here and not listed as
+fails on it (52,743 synthesized in run 048), so it is noted here and not listed as
 pending.
 
 ## Using the repository
