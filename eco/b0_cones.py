@@ -657,7 +657,8 @@ def compare(arguments):
                                              or key(~second_values[net]) in first_by_signature))
 
     # Of the pairs that mend the most endpoints, the one whose B0 logic is
-    # smallest is taken, an A0 net named by --prefer before any other.
+    # smallest is taken, an A0 net named by --prefer before any other. Ties
+    # go to the first name, so that the plan does not follow string hashing.
     def preferred(net):
         return any(fnmatch.fnmatchcase(net, pattern) for pattern in arguments.prefer)
 
@@ -668,13 +669,13 @@ def compare(arguments):
         if not remaining:
             break
         best = None
-        for net in sorted(dead, key=lambda net: -len(first_reach[net])):
+        for net in sorted(dead, key=lambda net: (-len(first_reach[net]), net)):
             if net in forced:
                 continue
             reach = frozenset(first_reach[net]) & remaining
             if not reach:
                 continue
-            for candidate in set(fresh.get(frozenset(first_reach[net]), []) + fresh.get(reach, [])):
+            for candidate in sorted(set(fresh.get(frozenset(first_reach[net]), []) + fresh.get(reach, []))):
                 trial = dict(forced)
                 trial[net] = second_values[candidate]
                 left = mismatches(first.resimulate(first_values, trial))
