@@ -101,17 +101,17 @@ the SoC's tree balances to the block's clock pins with the block's own
 insertion delay, as the Liberty views give it. The mean arrivals at the
 registers of the A0 final block, as the sign-off run's port-skew check takes
 them (midway between the early and late arrival), are given in the following
-table (run 037, commit 5474a15; B0 differs by at most 0.1 ps).
+table (run 050, commit 5e62867; B0 is at most 0.5 ps later).
 
 ==========  ==========  ==========  ==========
 Clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-core_clk    429.0 ps    324.3 ps    266.1 ps
-fabric_clk  72.1 ps     53.0 ps     42.3 ps
+core_clk    435.7 ps    328.1 ps    268.9 ps
+fabric_clk  71.3 ps     52.4 ps     42.0 ps
 ==========  ==========  ==========  ==========
 
-Hold inside the block was met with 7.1 ps to spare at FF in the A0 of
-record (run 037, commit 5474a15), and with 7.0 ps in B0 of that run. Flat
+Hold inside the block was met with 7.6 ps to spare at FF in A0 and with
+7.1 ps in B0 (run 050, commit 5e62867). Flat
 timing of the SoC can read hold inside a block a few picoseconds
 worse than the block's own run, so the SoC's hold sign-off must be flat.
 
@@ -135,9 +135,9 @@ stage's data as it was.
 The block's supply pins are its M9 straps, VDD and VSS, over the whole core.
 Signal routing inside the block uses M1 to M7, and M8 and M9 carry the grid.
 The specification's static drop limit of 3% is the block's own drop, fed at
-its M9 pins: the sign-off run reads 1.92% (13.4 mV, VSS) and 1.88% (VDD) on A0 and on B0
-at 109 mW (run 037; estimates, since the SRAMs' power is only what their
-views state). The
+its M9 pins: the sign-off run reads 1.92% (13.5 mV, VSS) and 1.89% (VDD) on
+A0 and on B0, at 110.4 mW and 110.6 mW (run 050; estimates, since the SRAMs'
+power is only what their views state). The
 SoC's grid drop to those pins adds to it: the block's share of the supply's
 drop budget is the 3% measured from its M9 pins, and the SoC's budget for
 its own grid must be counted from the pins outward.

@@ -70,6 +70,8 @@ Run    Commit (RTL, flow)  Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overf
 048    7658400, a4d6cae    sign-off         +14.5     0         +7.6 FF    --        0          60,925    8,971
 048    B0 patch, a4d6cae   B0 sign-off      -2.2      -4.7      +7.1 FF    --        0          60,925    8,971
 049    B0 patch, 492e472   B0 sign-off      +5.7      0         +7.9 FF    --        0          60,925    8,971
+050    7658400, 5e62867    sign-off         +14.5     0         +7.6 FF    --        0          60,925    8,971
+050    B0 patch, 5e62867   B0 sign-off      +5.4      0         +7.1 FF    --        0          60,925    8,971
 =====  ==================  ===============  ========  ========  =========  ========  =========  ========  ===============
 
 Runs 034 to 036 are `make signoff` from empty build folders, both
@@ -119,6 +121,10 @@ Run 049 (`runs/049-b0-tap-floor.rst`) is the B0 stage of commit 492e472
 (tap floor 100 ps) on a copy of run 048's build folder, not a clean run:
 B0 passed sign-off; its `runs/signoff.csv` figures (B0 rows) are committed,
 the A0 rows are run 048's.
+Run 050 is `make signoff` from an empty build folder at commit 5e62867
+(`runs/050-clean.rst`): A0 and B0 both passed sign-off in one clean run.
+Its A0 databases equal run 048's byte for byte. Its `runs/signoff.csv`
+figures are committed.
 
 Run 013 is the detailed route of run 011's global route with the port pins
 at layer width, stopped after five iterations. Run 014 is the first full pass

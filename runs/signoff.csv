@@ -19,11 +19,11 @@ waggan_rake_b0,core_area_um2,40939.8
 waggan_rake_b0,die_area_um2,41871.5
 waggan_rake_b0,excepted_endpoints,217
 waggan_rake_b0,exceptions,11
-waggan_rake_b0,hold_slack_ns,0.007875
+waggan_rake_b0,hold_slack_ns,0.007077
 waggan_rake_b0,max_delays_ns,0.868
 waggan_rake_b0,period_ns,0.868
-waggan_rake_b0,power_mw,110.568
-waggan_rake_b0,setup_slack_ns,0.005709
+waggan_rake_b0,power_mw,110.569
+waggan_rake_b0,setup_slack_ns,0.005407
 waggan_rake_b0,synth_cells,52462
 waggan_rake_b0,timed_endpoints,46184
-waggan_rake_b0,wire_length_um,687787
+waggan_rake_b0,wire_length_um,687843
