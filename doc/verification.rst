@@ -87,7 +87,8 @@ Run              Checks
                  packets; a tag cleared while its bank has an active finger is set again
                  at the next start of that user, and the finger's packets are zero in
                  batches 2 to 5 and not zero from batch 6; a full batch of 128 users with
-                 16 fingers each at random even delays (banks 0 and 2 only) ends within
+                 16 fingers each at random even delays (banks 0 and 2 only, 1,024
+                 fingers on each antenna shared among the users at random) ends within
                  76,800 cycles of its tick and prints `FIGURE batch_cycles`
 `overrun`        a batch stalled by `sym_tready` flags its stale reads; a late batch of safe
                  reads is not flagged; with the decoder held until the newest slot is

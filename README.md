@@ -96,6 +96,12 @@ No target of the specification is missed. These weaknesses stay open:
   global route, -47.6 ps after the detailed route in run 050; the causes
   are measured in `runs/026-clean.rst`, section 5). The swap and ECO route
   stages close the difference.
+- The full batch on two banks of the `user_start` run shares 1,024 fingers
+  of each antenna among the users at random, so a user can hold more than 8
+  on one antenna, beyond the service for which the specification (section
+  7.6) bounds the batch. Such loads can exceed the batch period. The run
+  passes with its draw (74,717 cycles in A0, 76,235 in B0, 565 within the
+  period), and another draw could fail it.
 - The lanes do not hold their thirds of the north band (regions for them
   did not converge in global placement), the through-bus repeaters are not
   planned, and the scheduler's read stage feeds all three lanes from one
