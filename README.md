@@ -134,10 +134,10 @@ No target of the specification is missed. These weaknesses stay open:
 - The own checks: floorplan and well taps, scan chains, four-state
   simulation, specification targets, and for B0 the cone check and the
   base-layer XOR of the two revisions.
-- CI: `.ci/run` from a clean clone of commit 97b1bff with an empty HOME
-  passed 9 of 9 steps with three threads in 850 s (beside run 050 on eleven
-  threads), within the 20 minutes that CI aims at. CI runs no B0 step, so
-  the later change to the B0 cone plan does not reach it.
+- CI: `.ci/run` from a clean clone of commit 7ef58c6 with an empty HOME
+  passed 9 of 9 steps with three threads in 824 s, within the 20 minutes
+  that CI aims at; the commits after it change documents only. CI runs no
+  B0 step.
 
 **B0 revision.** The round-robin bank grant and the sticky WINDOW_OVERRUN
 bit are patches in `eco/`, applied by `make b0-rtl` to a copy of the RTL.
